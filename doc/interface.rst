@@ -205,9 +205,11 @@ final beat. The header is checked as a whole.
      - header and 4 beats
      - header and count beats
 
-Every bit that the table does not give is reserved and must be 0. A header is
-discarded when its kind is not 0, 1 or 2, a reserved bit is set, a mover index
-is 32 or more, or a table load has a count of 0 or runs past entry 8191.
+Every bit that the table does not give is reserved and must be 0; for a
+record that includes bits 12:8. A header is discarded when its kind is not 0,
+1 or 2, a reserved bit is set, a mover index is 32 or more, or a table load has
+a count of 0 or runs past entry 8191. A discarded record header leaves every
+valid bit as it was.
 
 A record's payload is 256 bits.
 
@@ -260,7 +262,10 @@ DISCARDED. The faults are a bad header, a refused table load, a packet that
 ends early (a record with fewer than 4 payload beats, a load with fewer than
 count beats) or that goes on past its length without ``mover_last``, and a
 record that is still open at an update strobe. A record that is discarded stays
-invalid. Entries of a load that were written before the fault stay written.
+invalid. Entries of a load that were written before the fault stay written;
+the beat that carries an early ``mover_last`` is not written. A packet that
+reaches its length without ``mover_last`` is counted once, and its further
+beats are dropped up to ``mover_last``.
 
 Update strobe
 ~~~~~~~~~~~~~
@@ -361,9 +366,13 @@ A node takes a whole packet, then sends one on ``ring_out_valid`` and
   failed, the read data (or, for a write, the data written) and the hop count
   unchanged.
 
-A packet of any other length is dropped and not sent on. A packet that arrives
-while the node is still busy with the previous one is dropped too: the ring's
-host has one packet on the ring at a time. An access fails, and does nothing,
+A packet of any other length is dropped and not sent on. The node is busy from
+the end of a packet that it takes until it has sent the seventh byte on; a
+packet whose first byte arrives while it is busy is dropped whole. The ring's
+host has one packet on the ring at a time. An answered packet carries error set
+to the access's outcome. A successful read returns the register's value; a
+write, or any failed access, returns the data as sent. The answer starts a few
+ring cycles after the request's last byte (about 7 for an access). An access fails, and does nothing,
 when a reserved command bit is set, the address is not in the register map, a
 write goes to a read-only register, or the core is in reset or leaves reset with
 the request pending.
@@ -430,7 +439,12 @@ request is up. The core performs a request that it has caught exactly once,
 with its own address and data, even if the ring side is reset meanwhile. It
 answers a request that is pending when it leaves reset with an error and does
 not perform it, because its registers have already returned to their defaults.
-When the ring side sees the core in reset, it answers at once with an error.
+When the ring side sees the core in reset, before or while it waits for the
+acknowledge, it answers with an error itself. The core answers a request that
+was pending when it left reset after 31 cycles, so that the ring side has taken
+any earlier answer first. An access that was performed just before a core
+reset may be answered either way; the registers then hold their reset values.
+A counter that is cleared in the cycle of an event reads 1.
 
 Resets
 ------
@@ -467,8 +481,10 @@ The coil-drive link must take the same ``rst_n`` and drop its partial frame, so
 that the first beat after the reset is beat 0 of a frame.
 
 The ring reset acts at once and is released through a synchronizer. After it,
-the node ignores ``ring_in_valid`` until it has been low for one cycle, so a
-packet cut by the reset is dropped here, and a node downstream drops the
+the node ignores ``ring_in_valid`` until it has been low for one cycle, so the
+first packet that is taken starts 3 or more ``ring_clk`` cycles after
+``ring_rst_n`` rises. A packet cut by the reset is dropped here, and a node
+downstream drops the
 truncated packet for its wrong length. The ring side leaves reset waiting for
 the core's acknowledge to fall.
 
