@@ -155,12 +155,15 @@ module mover_port #(
           end
         end
         LOAD: begin
-          if (beat_last == (load_remaining == 14'd1)) begin
+          if (load_remaining == 14'd1) begin
             table_beat = 1'b1;
-            state_next = beat_last ? IDLE : LOAD;
-          end else begin
-            discard = 1'b1;
+            discard = ~beat_last;
             state_next = beat_last ? IDLE : DISCARD;
+          end else if (beat_last) begin
+            discard = 1'b1;
+            state_next = IDLE;
+          end else begin
+            table_beat = 1'b1;
           end
         end
         default: begin
