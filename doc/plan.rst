@@ -1,0 +1,693 @@
+Plan
+====
+
+The coil commutation engine is one flat block, ``commutation_engine``, in IHP
+SG13G2 at 125 MHz. It contains 24 SRAM macros (sixteen field-table banks, four
+set-point buffers and four record buffers) and about 100,000 standard cells.
+The block is built with 16 coil lanes (LANES = 16). LANES can also be 8, and
+the choice is made from the cell counts of the first synthesis, which are kept
+in the runs record (runs/). Everything visible at the ports and in the
+registers is specified in Interface, and this document specifies how it is
+built.
+
+Function
+--------
+
+On every accepted update strobe the engine walks the 64 x 64 coil array tile by
+tile and writes one signed 16-bit set point for each coil into a frame buffer,
+from which the frame is streamed on the set-point port. A coil's set point is
+the sum, over every valid mover whose footprint holds the coil, of the mover's
+six weighting terms applied to the coil's force and torque per unit current,
+scaled, rounded and saturated. The field table gives force and local torque
+per unit current at the coil's offset modulo one magnet period, and the lever
+arm of the offset adds the torque about the mover's centre. The exact
+arithmetic is in Interface, section Set-point arithmetic, and the table
+indexing in Interface, section Mover positions, footprints and the field table.
+
+The coefficients are linear in the coil's offset. Within a tile, lane (i, j)
+sees the offset (rx0 + 16 i, ry0 + 16 j), where (rx0, ry0) is the offset of the
+tile's first coil. The shared-term unit therefore forms the four coefficients
+at the tile's first coil and the steps 16 mx, 16 my and 16 mz once per pair,
+and each lane adds 0 to 3 steps in each axis. The datapath widths follow from
+the ranges of the terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - signed bits
+     - reason
+   * - offset of a tile's first coil
+     - 8
+     - -111 to 63, up to three coils before the footprint
+   * - offset rx, ry of a coil inside the footprint
+     - 7
+     - -63 to 63
+   * - table terms, weighting terms
+     - 16
+     - Interface
+   * - coefficients cfx, cfy, cfz, ct
+     - 24
+     - at most 2^19 + 2 x 2^15 x 63, under 2^23
+   * - one product
+     - 40
+     - 24 x 16
+   * - pair contribution p
+     - 42
+     - sum of four products
+   * - coil sum A
+     - 48
+     - up to 32 movers
+   * - set point
+     - 16
+     - A x 2^-19, rounded half up, saturated
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - mover port
+     - ``mover_port``
+     - port registers, header checks, record and table-load writes, footprint
+       capture, discard after faults and after reset
+   * - record buffer
+     - ``record_buffer``
+     - two halves of 32 records, each two 64x64 macros wide (128 bits)
+   * - tile scheduler
+     - ``tile_scheduler``
+     - two footprint and valid sets that swap with the record halves, overlap
+       masks, one slot per cycle
+   * - shared-term unit
+     - ``shared_term_unit``
+     - tile offsets, table phase, bank addresses, rotation amounts, lane masks,
+       base coefficients and steps
+   * - field table
+     - ``field_table``
+     - sixteen banks with address and read registers at their pins
+   * - rotation
+     - ``rotation``
+     - two registered stages of 4:1 selection of 64-bit entries
+   * - coil lane
+     - ``coil_lane`` (LANES copies)
+     - lane coefficients, four products, sum over the tile's movers, rounding
+       and saturation
+   * - set-point store
+     - ``setpoint_store``
+     - two frames in four 512x64 macros, writes before reads
+   * - streamer
+     - ``setpoint_streamer``
+     - reads finished frames, output queue, set-point port registers
+   * - ring node
+     - ``ring_node``
+     - ring packets in the ``ring_clk`` domain, ring side of the crossing
+   * - register bank
+     - ``register_bank``
+     - control, status and counters in the core domain, core side of the
+       crossing
+   * - wrappers
+     - ``sram_512x64``, ``sram_64x64``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+     - kit macros and cells
+
+The top level, ``commutation_engine``, only connects these units.
+
+Pipeline
+--------
+
+A walk visits the blocks in the order b = 0 to 255. At 16 lanes a tile is a
+whole 4 x 4 block. At 8 lanes a tile is 4 x 2 coils, and the walk takes rows 0
+and 1 of a block, then rows 2 and 3. For each tile the scheduler issues one
+slot for every valid mover that overlaps the tile, in ascending mover index,
+or one empty slot when none does. One slot is issued in every cycle, and the
+walk never stalls.
+
+The pick of the next slot closes in one cycle. The scheduler holds the overlap
+mask of the current tile and clears the bit of each mover as it is issued. The
+mask of the following tile is computed in every cycle, ahead of need, because
+consecutive tiles can each hold a single pair. A mask bit compares the tile's
+coil range with the mover's footprint range in x and in y. The port captures
+that range (first and last coil in each axis, six bits each) from the record's
+first payload beat into the footprint set of the half being written.
+
+A slot picked in cycle p moves through the stages below. Each row names the
+cycle in which the stage works, and its result is registered at the edge that
+ends that cycle. For an SRAM row, that is the cycle in which the address is at
+the macro pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - unit
+     - work
+   * - p
+     - pick
+     - ``tile_scheduler``
+     - mover and tile of the slot, mask of the following tile
+   * - p + 1
+     - record address
+     - ``record_buffer``
+     - read address of the record's first word at the macro pins
+   * - p + 2
+     - record SRAM
+     - ``record_buffer``
+     - read of both macros of the half
+   * - p + 3
+     - record register
+     - ``record_buffer``
+     - 128-bit word caught at the pins
+   * - p + 4 to p + 6
+     - shared terms
+     - ``shared_term_unit``
+     - tile offsets, phase, bank addresses and orientations, rotation amounts,
+       lane masks, base coefficients and steps
+   * - p + 7
+     - bank address
+     - ``field_table``
+     - address and enables distributed to the pins of each bank
+   * - p + 8
+     - bank SRAM
+     - ``field_table``
+     - one read in each bank that a lane needs
+   * - p + 9
+     - bank register
+     - ``field_table``
+     - entries caught at the pins
+   * - p + 10
+     - rotation, first stage
+     - ``rotation``
+     - selection in y, inside each bank group
+   * - p + 11
+     - rotation, second stage
+     - ``rotation``
+     - selection in x, across the groups
+   * - p + 12
+     - lane coefficient
+     - ``coil_lane``
+     - lane coefficients from base and steps, footprint mask
+   * - p + 13, p + 14
+     - multiply
+     - ``coil_lane``
+     - four 24 x 16 products
+   * - p + 15
+     - sum
+     - ``coil_lane``
+     - contribution p of the pair
+   * - p + 16
+     - accumulate
+     - ``coil_lane``
+     - sum over the tile's movers, restarted at the tile's first slot
+   * - p + 17
+     - round
+     - ``coil_lane``
+     - scaling, rounding and saturation after the tile's last slot
+   * - p + 18
+     - store write register
+     - ``setpoint_store``
+     - set points, address {frame, b} and enables at the pins
+   * - p + 19
+     - write
+     - ``setpoint_store``
+     - macro write
+
+An empty slot clears every lane mask, so its tile is written with zeros.
+
+The strobe is at the pin in cycle c and is registered at the edge that ends
+it. The engine accepts it in cycle c + 1, and in the same cycle swaps the
+record halves and the footprint sets and clears the valid bits of the new
+write half. The first pick is in cycle c + 2. The last of S slots is then
+picked in cycle c + S + 1 and written in cycle c + S + 20, so LATENCY reads
+S + 20 (Interface, section Walk).
+
+The port's record writes must be complete before the walk reads them. A record
+whose last beat is transferred in cycle c - 1 belongs to the walk, so the port
+sets its valid bit by the end of cycle c + 1 for the first pick, and completes
+its last macro write by the end of cycle c + 3, before the first record read
+in cycle c + 4.
+
+Each bank serves exactly one lane per pair, so the rotation only permutes
+whole entries. Lane (i, j) reads bank 4 ((i + x0[5:4]) mod 4) +
+((j + y0[5:4]) mod 4), where x0 and y0 are the table indices of the tile's
+first coil, and each bank gets the orientation of the lane that reads it. The
+first rotation stage selects among the four banks with the same x[5:4], which
+stand in one bank group, and the second selects across x[5:4].
+
+The store writes one 64-bit word into each buffer that the tile covers, so a
+16-lane tile writes all four buffers and an 8-lane tile writes two. The
+streamer reads the other frame from the same macros. A store write always
+takes the macro, and the streamer's read waits for a free cycle (Interface,
+section Set-point port).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - words x bits
+     - use
+   * - ``u_table_bank[0..15]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - field table, one bank each
+   * - ``u_setpoint_buffer[0..3]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - two frames of 256 beats, 64 bits of each beat per buffer
+   * - ``u_record_buffer[0..3]``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 x 64
+     - buffers 0 and 1 are record half 0, buffers 2 and 3 are half 1
+
+.. list-table:: Address maps
+   :header-rows: 1
+
+   * - memory
+     - address
+     - word
+   * - table bank 4 x[5:4] + y[5:4]
+     - {o, x[3:0], y[3:0]}
+     - fx in bits 15:0, fy 31:16, fz 47:32, tz 63:48
+   * - set-point buffer k
+     - {frame, b}
+     - set point s = 4k + i in bits 16i+15:16i, for i = 0 to 3
+   * - record buffer 0 or 2
+     - {m, w}
+     - payload beat 1 (w = 0) or beat 3 (w = 1) of mover m
+   * - record buffer 1 or 3
+     - {m, w}
+     - payload beat 2 (w = 0) or beat 4 (w = 1) of mover m
+
+A record beat writes one macro of its half, so no byte mask is needed. The
+walk reads address {m, 0} from both macros of the half at once, which gives
+the 128-bit word with the position and all six weighting terms.
+
+The wrappers ``sram_512x64`` and ``sram_64x64`` hold the connections that
+never change. A_DLY is tied to 1 as the datasheet recommends, every A_BM bit is
+tied to 1, and A_BIST_EN and the other BIST inputs are tied to 0. A_MEN is the
+requested enable gated low while ``scan_en`` is 1 and while the core reset
+holds the memories quiet (see Clocks, resets and modes). Every macro input is
+driven by a flip-flop without reset inside the wrapper, which keeps the macro
+inputs still between clock edges. A_DOUT of a 512x64 macro goes straight into
+a register at the pins. The shorter 64x64 read leaves room for the half select
+of the record buffer before its register.
+
+Sizes and margins
+-----------------
+
+Walk length
+~~~~~~~~~~~
+
+A footprint holds at most 8 coils in each axis, which meet at most 3 blocks.
+At 16 lanes a mover therefore overlaps at most 9 of the 256 tiles. At 8 lanes
+its 8 rows meet at most 5 of the row pairs, so it overlaps at most 15 of the
+512 tiles. A walk issues one slot per overlapping pair and one per empty tile,
+so S is largest when all 32 movers overlap the same tiles:
+
+- 16 lanes: S = 32 x 9 + (256 - 9) = 535
+- 8 lanes: S = 32 x 15 + (512 - 15) = 977
+
+A mover at px = py = 72 is a worked case. Its footprint holds the coils for
+which 16 cx lies from 9 to 135, that is cx = 1 to 8, in blocks 0, 1 and 2, and
+in the row pairs 0 to 4. The testbench's worst case places all 32 movers
+between 65 and 79 in both axes, which covers the same coils. No placement gives
+more slots, since S is at most the number of tiles plus 9 (or 15) for every
+mover beyond the first.
+
+Latency
+~~~~~~~
+
+With LATENCY = S + 20, the worst update takes 555 cycles against the
+specification's 700 at 16 lanes, a margin of 145 cycles. At 8 lanes it takes
+997 cycles against 1,400, a margin of 403. The bound holds only if no slot is
+lost, which the testbench measures as slots per cycle (1.0 required).
+
+SRAM timing
+~~~~~~~~~~~
+
+The figures below were read from the kit's Liberty for the 512x64 and 64x64
+macros (slow 1.08 V 125 C and fast 1.32 V -55 C) and for sg13g2_sdfrbpq_1
+(slow 1.08 V 125 C, fast 1.32 V -40 C). The kit has no cell library at -55 C,
+so the fast corner pairs the two nearest views. The macro tables are indexed
+by clock slew in rows (0.008, 0.029, 0.062, 0.107, 0.192, 0.350 and 0.595 ns)
+and by data slew or load in columns.
+
+The read path of a 512x64 macro is the longest in the block. The period less
+the setup uncertainty leaves 7.76 ns.
+
+.. list-table:: 512x64 read at the slow corner
+   :header-rows: 1
+
+   * - term
+     - ns
+     - source
+   * - clock to A_DOUT
+     - 6.73
+     - A_DOUT cell_rise, row 0.595 ns, column 0.064 pF (the table maximum)
+   * - with 5% derate
+     - 7.07
+     -
+   * - register setup
+     - 0.33
+     - sg13g2_sdfrbpq_1 D setup_rising, first entry (0.019 ns slews), 0.32
+       rise and 0.34 fall
+   * - clock derate
+     - about 0.15
+     - 5% of about 3 ns of clock path that the two ends do not share
+       (estimate)
+   * - total
+     - 7.55
+     - against 7.76
+
+This leaves 0.21 ns before the SRAM clock is moved, and 0.8 to 1.0 ns once it
+arrives 0.6 to 0.8 ns ahead of the read registers. With the planned clock slew
+of at most 0.2 ns and a register at the pins (under 0.01 pF), the table gives
+6.50 ns, so the budget holds some margin of its own. The DOUT slew at that load
+is about 0.08 ns, which raises the register setup to about 0.36 ns. No logic is
+allowed between A_DOUT and its register. The 64x64 read reaches at most 5.46 ns
+(row 0.595 ns, column 0.064 pF), or 5.74 ns with derate, and is not critical.
+
+Input hold is the other side. At the slow corner A_ADDR needs 1.02 ns at
+0.192 ns clock slew and 1.16 ns at 0.350 ns (hold_rising rise_constraint,
+first column, 0.008 ns data slew, which is the largest). A_DIN needs 1.11 and
+1.14 ns in the same rows and columns. A_MEN, A_WEN and A_REN need 0.53 to
+0.72 ns. At the fast corner the same rows give 0.43 and 0.51 ns for A_ADDR and
+0.43 and 0.45 ns for A_DIN. The budget keeps the fast table's last row, 0.64 ns
+(A_ADDR) and 0.48 ns (A_DIN), as the bound until the tree's fast slews are
+known. The input constraint tables of the 64x64 macro are the same as those of
+the 512x64.
+
+The clock pins of all 24 macros are therefore driven from a higher level of
+the tree than the registers at their pins, so that they arrive 0.6 to 0.8 ns
+earlier at the slow corner, with at most 0.2 ns of slew. The tree builder
+ignores pin latencies, so this is built by placing the macro clock pins on
+their own branch, not by a latency setting. A register at the pins launches
+0.6 to 0.8 ns after the macro's edge and adds its own clock-to-output of 0.27
+to 0.39 ns (CLK to Q cell_rise, first row, 0.001 to 0.023 pF). Against 1.16 ns
+of hold and 0.04 ns of uncertainty, up to 0.33 ns is left for delay cells at
+the slow corner. The fast corner leaves a similar amount (estimate). The
+macro inputs still have more than 5 ns of setup slack after the earlier
+clock. The first clock tree run records the macro pin arrivals, their
+slews and the delay cells that remain.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every input of the core domain goes straight into a register at the pin, and
+every output leaves from one. The one exception is ``setpoint_ready``, which
+must steer the load enable of the set-point output register in the cycle of
+the transfer. ``mover_ready`` comes from a register, so the port keeps room for
+the beat that may arrive in the cycle after it lowers ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``mover_valid``, ``mover_last``, ``mover_data``, ``mover_ready``
+     - ``clk``
+     - 3.6 ns
+     - 4.16 ns
+   * - ``update_strobe``, ``setpoint_ready``
+     - ``clk``
+     - 3.2 ns
+     - 4.56 ns
+   * - ``setpoint_valid``, ``setpoint_last``, ``setpoint_data``
+     - ``clk``
+     - 3.2 ns
+     - 4.56 ns
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - ``ring_clk``
+     - 20 ns
+     - 29.76 ns
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. The outside delays count from the mean clock arrival at the
+block's registers, so the insertion delay of the tree does not enter the
+budget, and the port registers are kept near that mean by the tree. The mover
+port registers stand in the south-west region and the set-point registers in
+the I/O channel, next to their pins. With a minimum outside delay of 0, the
+hold check at an input register sees only that register's offset from the
+mean.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+All 348 signal pins of a 512x64 macro lie on one long edge, on Metal2, along
+784.48 um. Of these, 141 switch (64 A_DIN, 64 A_DOUT, 9 A_ADDR and 4 control
+and clock pins) and 207 are tied. Each edge faces 1,634 Metal2 tracks at the
+0.48 um pitch, so the pins take about a fifth of them, and Metal4 adds as many
+again. The channel width is set by the wires that run along the channel to its
+open end, on the horizontal layers Metal3 and Metal5 at the kit's 0.42 um
+pitch.
+
+A pair channel of the field table carries 128 registered read bits, the 64-bit
+table-load bus that both banks register at their pins, 18 address bits,
+6 enables and a few clock, reset and scan wires, about 222 in all. Long wires are allowed 40 to 45% of the horizontal
+tracks at the channel mouth, because the rest serve the registers' own
+connections, the tie cells of the unused pins and the Metal5 stripes. That
+gives
+
+    222 x 0.42 um / (2 x 0.45) = 104 um  to  222 x 0.42 um / (2 x 0.40) = 117 um
+
+so the pair channels are planned at 100 to 120 um. The 280 registers of a
+channel need about 18,000 um2, a strip of about 23 um along 784 um, so the
+wires and not the cells set the width.
+
+The record and store channels open at both ends and, in the middle, onto a
+corridor between the two macro columns. A record half carries 128 read bits,
+64 write bits and about 20 address and enable bits, about 210 wires. A store
+half carries 128 write bits, 128 read bits and its controls, about 290. If all
+of a half's wires left by one opening, the same rule would give about 100 um
+for a record channel and about 135 to 150 um for the store. Split between the
+corridor and the outer end, for example write data through the corridor and
+read data through the outer end, each opening carries about half, and 75 um
+(record) and 110 um (store) serve. These widths are estimates from the pin
+counts and are checked against the congestion map of the first global
+route.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - 20 macros of 784.48 x 191.34 um
+     - 3.002 mm2
+   * - 4 macros of 784.48 x 64.36 um
+     - 0.202 mm2
+   * - standard cells as placed (estimate)
+     - about 1.8 mm2
+   * - after the clock tree and repair, +15 to 20%
+     - 2.07 to 2.16 mm2
+   * - total
+     - 5.27 to 5.36 mm2
+
+At the specification's 58% utilization the core is 9.09 to 9.25 mm2. At 1.6:1
+that gives 3.84 x 2.40 mm (9.22 mm2). Utilization is the routed design's
+standard-cell area, without fill, decap and tap cells, plus the macro area,
+over the core area. The outline is set at RTL freeze from the first routed
+pass, and until then this figure stands.
+
+Floorplan
+---------
+
+The core is 3.84 x 2.40 mm, long edge horizontal. Macros are placed in R0, MX,
+MY or R180 only, each with a halo for the grid straps that reach it. A macro
+in R0 has its pins on its south edge, so the upper macro of a facing pair is
+in R0 and the lower one in MX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west bank group
+     - banks 0 to 7 against the west core edge, from the north edge down, as
+       four facing pairs (0 and 1, 2 and 3, and so on) with 100 to 120 um
+       channels that open toward the centre, read registers in the channels
+   * - east bank group
+     - banks 8 to 15 in the same way against the east edge
+   * - north centre
+     - record buffers as two facing pairs side by side, one pair per half
+   * - centre
+     - scheduler and shared-term unit below the record buffers, the second
+       rotation stage in the middle, the lanes above the store
+   * - south centre
+     - set-point buffers as a 2 x 2 block, both rows facing one channel that
+       holds the read and write registers
+   * - south edge
+     - I/O channel with the output queue and the set-point port registers
+   * - south-west
+     - mover port, ring node and register bank, below the west group
+
+Four pairs with their channels take about 2.0 mm of the 2.40 mm height, which
+leaves about 400 um below each group. The first rotation stage sits at the
+open end of its group's channels. The macros block Metal1 to Metal4, and Metal5
+runs horizontally, so no signal crosses a macro row in the vertical direction.
+The record and store channels are therefore entered and left at their outer
+ends and through a corridor, kept free of logic, between the two centre
+columns.
+
+Both wide ports sit on the south edge in the coil-drive link's order, the mover
+port to the west below the mover port logic and the set-point port below the
+store. The west edge carries the clocks, resets, strobe, ring and test pins,
+all below the west group, because the banks stand against that edge. The order
+is in Integration, section Pins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 8 ns
+     - 40 ns
+     - core
+   * - ``ring_clk``
+     - 50 ns
+     - 40 ns
+     - ring node and the ring side of the crossing
+
+The two clocks are asynchronous. Setup uncertainty is 240 ps and hold
+uncertainty 40 ps in both modes. Core nets are held to 1.2 ns of transition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+
+The core reset goes through a ``reset_synchronizer`` in both assertion and
+release. Two cycles after ``rst_n`` falls, its first output holds every SRAM
+enable low, and one cycle later its second output resets the rest of the core.
+The wrappers register the held enable, so the macros see it from the edge at
+which the rest of the core enters reset, and every change that the reset
+causes reaches them disabled. Because assertion is synchronous and the macro
+inputs come from flip-flops without reset, no macro input changes between
+clock edges while its enable is high. Release passes through the same
+synchronizer, and the ports stay closed until 3 cycles after ``rst_n`` rises
+(Interface, section Resets).
+
+The ring reset is asserted asynchronously and released through a
+``reset_synchronizer`` in the ``ring_clk`` domain. What each reset clears and
+keeps, and its minimum length, are in Interface, section Resets.
+
+In ``test_mode`` both synchronizers are bypassed, and each domain's flip-flops
+are reset straight from its pin, which the tester holds inactive during shift.
+A shifted value can then never reach a reset net.
+
+Crossings
+---------
+
+The only paths between the two domains are the register access handshake, its
+held buses and the core-active status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - form
+   * - request
+     - ``ring_clk``
+     - ``clk``
+     - level, through a ``synchronizer``
+   * - address, write data, direction
+     - ``ring_clk``
+     - ``clk``
+     - held in flip-flops without reset while the request is up
+   * - acknowledge
+     - ``clk``
+     - ``ring_clk``
+     - level, through a ``synchronizer``
+   * - read data, error
+     - ``clk``
+     - ``ring_clk``
+     - held while the acknowledge is up
+   * - core active
+     - ``clk``
+     - ``ring_clk``
+     - level, through a ``synchronizer``
+
+The handshake is four-phase. The ring side raises the request, the core
+performs the access once and raises the acknowledge, the ring side takes the
+result and lowers the request, and the core then lowers the acknowledge. The
+rules for resets during a transfer are in Interface, section Crossing.
+
+Every crossing path is bounded to one period of its destination clock (8 ns
+into the core, 50 ns into the ring domain), without clock latency and without
+a hold check. A held bus is sampled only after its control has passed two
+synchronizer stages, so it has settled by then whatever its hold. No other
+path between the clocks is allowed, and none is cut.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1, stripes run horizontally on Metal5 and
+vertically on TopMetal1, and the block's supply pins are the TopMetal1
+stripes. Each macro has its VDD!, VDDARRAY! and VSS! pins as vertical Metal4
+bars, which a macro grid of Metal5 stripes crosses. VDD! and VDDARRAY! both
+connect to VDD. Signals use Metal1 to Metal5 only, and TopMetal2 is left to the
+chip. The stripe pitches are set by the grid script, and the static IR drop is
+measured on each routed pass (runs/) against 3% per rail.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop (sg13g2_sdfrbpq), swapped in after the
+floorplan. Flip-flops without a functional reset have the reset pin tied
+inactive. After the first global placement the flip-flops are stitched by
+location into 16 balanced chains in ``clk`` and 1 in ``ring_clk``, on
+``scan_in[15:0]`` and ``scan_in[16]``. No chain crosses a domain, and no chain
+ends on a synchronizer's first stage, since that stage's captured value
+depends on the other domain. ``scan_en`` drives its own buffer tree. Chain
+lengths are in the runs record.
+
+Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with their test enable
+on ``scan_en``, so every gated clock runs during shift.
+
+Extended-life revision
+----------------------
+
+The extended-life revision is a timing ECO on the base's routed database, to
+hold uncertainty of 60 ps at both corners and a core-net transition limit of
+0.8 ns. RTL, macros, pins, grid and clock tree stay frozen, under 3% of the
+instances may be touched, hold buffers stay under 2% of the cell area, setup
+stays clean at the slow corner, and the ECO netlist must be equivalent to the
+frozen RTL.
+
+The ECO has room only if the base leaves little to fix. Every base run records
+two counts: the nets above 0.8 ns of transition, and the hold endpoints whose
+slack is within 20 ps, at either corner. Each of these needs about one touched
+instance. At about 107,000 instances, 3% is about 3,200, and the base flow's
+repair margins are set so that the sum of the two counts stays below half of
+that. The clock tree cannot change in the ECO, so it is built within 0.8 ns of
+transition in the base. The counts are in the runs table from the first routed
+pass.
