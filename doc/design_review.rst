@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Rows 1 to 12 are the faults found
+then. Rows 13 to 17 come from a second review of the reset and ring rules, and
+their decisions are now in Interface. Testbench runs are named by their
+``+test=`` argument, and layout runs by their records in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Update N+1 arrives during walk N and moves mover 5 across a tile
+       boundary. With one footprint set, walk N gives the new tiles pairs from
+       the old record and drops the tiles that the mover left.
+     - high
+     - Two footprint and valid sets that swap with the record halves.
+     - ``+test=workload``, ``+test=rules``
+   * - 2
+     - Mover 9 is sent in updates 1 and 2 but not in 3. Walk 3 still finds
+       its record from update 1 in the half that it reads and drives its
+       coils.
+     - high
+     - Every strobe clears the valid bits of the half that the port writes
+       next.
+     - ``+test=rules``
+   * - 3
+     - The next update's first header comes with the strobe, a packet pauses
+       for 300 cycles, or a packet never ends. Deferring the swap to a packet
+       boundary mixes two updates, adds the pause to the latency or stops the
+       engine.
+     - high
+     - The swap is immediate, a beat in the strobe's cycle or later belongs
+       to the next update, and an open record is discarded to ``mover_last``.
+     - ``+test=rules``
+   * - 4
+     - A store macro in the upper row faces north, so its outputs are at
+       least 383 um from read registers south of the block, with about
+       0.8 mm of wire on a 0.064 pF output.
+     - high
+     - Both store rows face one channel that holds the read and write
+       registers at the pins.
+     - first placement
+   * - 5
+     - With s = 4i + j an 8-lane tile fills half of every 64-bit word, and
+       with the byte masks tied high the next tile of the beat overwrites it.
+     - medium
+     - s = i + 4j, and the 8-lane walk takes the lower and upper half of each
+       block in turn, so each tile writes whole words of two buffers.
+     - tests/tb_lanes8.sh
+   * - 6
+     - Enable is cleared during a walk and a table load follows while the walk
+       still reads every bank, or enable is set during a load and a walk
+       starts on a half-written table.
+     - high
+     - A load is decided at its header and taken only while disabled with no
+       walk running, and strobes are refused while a load is open.
+     - ``+test=table``, ``+test=rules``
+   * - 7
+     - The ring side is reset after the core has caught its request and
+       clears address and data, so the core writes 0 to address 0. Or the
+       core is reset alone after a write and repeats it on release.
+     - high
+     - Address, data and direction in flip-flops without reset, a caught
+       request completes once, and a request pending when the core leaves
+       reset is answered with an error.
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets``
+   * - 8
+     - The core is reset alone after beat 2 of a record, and on release the
+       port takes beat 3 as a header, which can read as a table load.
+     - high
+     - After a core reset the port discards beats up to and including the
+       first ``mover_last``, and every header is checked whole.
+     - ``+test=core_reset``
+   * - 9
+     - A 0 shifted through a reset synchronizer clears its domain in mid-load,
+       and scan flip-flops on the SRAM enables read and write at random during
+       shift.
+     - high
+     - ``test_mode`` bypasses the synchronizers, and A_MEN is held low while
+       ``scan_en`` is 1.
+     - scan shift simulation of the stitched netlist of the first placement
+   * - 10
+     - About 3,000 gather nets sit between 0.8 and 1.2 ns of transition, and
+       SRAM input hold closes within a few picoseconds. The extended-life ECO
+       would touch 2,200 to 4,900 instances against its limit of about 3,200.
+     - high
+     - The base repair margins keep both counts well under 3% of the
+       instances, and every base run records them.
+     - first routed pass
+   * - 11
+     - SRAM hold was taken from the 8 ps clock-slew row and is about 0.2 to
+       0.3 ns short at the real slews. The read budget left out the register
+       setup and the clock derate, and the tree builder ignores pin latencies.
+     - medium
+     - Budgets from the 0.2 to 0.35 ns rows. The macro clock pins are taken
+       0.6 to 0.8 ns early from a higher level of the tree with at most
+       0.2 ns of slew, and the remaining delay cells are counted.
+     - first clock tree
+   * - 12
+     - The core was sized from the cell area before the clock tree, which
+       gives about 61% once the tree and repair add 15 to 20%.
+     - medium
+     - Utilization is measured on the routed design, and the outline is set
+       at RTL freeze from the first routed pass.
+     - first routed pass
+   * - 13
+     - An asynchronous core reset lands between clock edges and changes an
+       SRAM address or enable while the macro is enabled, which can corrupt
+       a table word.
+     - high
+     - The core reset is synchronized in assertion too, SRAM enables are held
+       low one cycle before the rest of the core resets, and every SRAM pin
+       comes from a flip-flop without reset.
+     - ``+test=core_reset``, which resends an update after a reset during a
+       walk and checks the exact frame, with resets of the minimum 4 cycles
+   * - 14
+     - A core reset in mid-frame leaves the coil-drive link counting beats of
+       the cut frame, so every later frame is misaligned.
+     - high
+     - None in the block. The specification has the link take the same
+       ``rst_n`` and drop its partial frame (Interface, section Resets, and
+       Integration, section Resets).
+     - ``+test=core_reset``
+   * - 15
+     - A refused strobe left the collected records valid, so a later walk
+       could use records sent before it.
+     - high
+     - Every strobe ends the collected update and clears the write set, and a
+       record header clears its mover's valid bit.
+     - ``+test=rules``
+   * - 16
+     - With the engine disabled, a strobe and a table load could both be
+       accepted, and the walk read a table that was being written.
+     - high
+     - A strobe needs ENABLE.
+     - ``+test=table``, ``+test=rules``
+   * - 17
+     - A ring reset in mid-packet leaves the node counting bytes of the cut
+       packet, so the packet boundary is lost for the packets after it.
+     - high
+     - ``ring_in_valid`` low ends a packet, packets are exactly 7 bytes and
+       other lengths are dropped, and after reset the node ignores input until
+       ``ring_in_valid`` has been low.
+     - ``+test=ring_reset``
