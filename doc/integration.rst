@@ -1,0 +1,229 @@
+Integration
+===========
+
+The coil commutation engine is delivered as one hard block,
+``commutation_engine``, with a rectangular outline of about 1.6:1 (the
+measured outline is in the LEF view). Its two wide valid/ready ports face the
+coil-drive link on the south edge, and the update strobe, the register ring,
+the clocks, the resets and the test pins enter on the west edge. It comes in
+two revisions, standard and extended-life, with the same outline, pins and
+supply pins. Port behaviour is specified in Interface and the implementation
+in Plan.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - func
+     - shift
+     - source
+   * - ``clk``
+     - 125 MHz (8 ns)
+     - 25 MHz (40 ns)
+     - the chip's core clock, shared by the coil-drive link and the motion
+       processor's side of the mover port
+   * - ``ring_clk``
+     - 20 MHz (50 ns)
+     - 25 MHz (40 ns)
+     - the register ring's clock
+
+``update_strobe`` and both wide ports are synchronous to ``clk``. The block
+assumes 3.6 ns of the cycle outside it on the mover port, because that path
+crosses the link's spine, and 3.2 ns on the strobe and the set-point port
+(Plan, section Port budgets). The chip must meet those figures at the block's
+pins.
+
+``ring_clk`` is treated as asynchronous to ``clk`` and may come from any
+source. If the chip derives it by division, the divided clock itself is
+brought to the pin, and the ring's other nodes are clocked by the same clock.
+The ring ports assume 20 ns of the ring cycle outside the block.
+
+In shift mode both clock pins carry the test clock.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum length
+     - shared with
+   * - ``rst_n``
+     - 4 cycles of ``clk``, with ``clk`` running
+     - the coil-drive link, which must take the same reset
+   * - ``ring_rst_n``
+     - 3 cycles of ``ring_clk``, with both clocks running
+     - the ring's other nodes, as the chip chooses
+
+Both resets may be asserted and released at any time, since the block
+synchronizes them itself. A core reset ends a frame on the set-point port
+without ``setpoint_last``. The coil-drive link must therefore be reset by the
+same ``rst_n`` and drop its partial frame, so that the first beat after the
+reset is beat 0 of a frame. The motion processor should send a marker packet
+after a core reset, since the mover port discards beats up to the first
+``mover_last``. Interface, section Resets, gives the full behaviour.
+
+In shift mode the chip holds both resets inactive and drives ``test_mode``
+to 1, which bypasses the block's reset synchronizers.
+
+Pins
+----
+
+Signal pins are on Metal2 along the south edge and on Metal3 along the west
+edge. Exact positions are in the LEF view. Within each bus, bit 0 comes first
+in the order of the tables below.
+
+.. list-table:: South edge, from west to east
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - width
+   * - ``mover_valid``
+     - in
+     - 1
+   * - ``mover_ready``
+     - out
+     - 1
+   * - ``mover_last``
+     - in
+     - 1
+   * - ``mover_data``
+     - in
+     - 64
+   * - ``setpoint_valid``
+     - out
+     - 1
+   * - ``setpoint_ready``
+     - in
+     - 1
+   * - ``setpoint_last``
+     - out
+     - 1
+   * - ``setpoint_data``
+     - out
+     - 256
+
+This is the coil-drive link's order, which was fixed first because the link
+owns the channel along this edge. The mover port pins stand 4.80 um apart
+below the block's south-west region. The set-point port pins stand 6.24 um
+apart, centred on the block, below the set-point store.
+
+.. list-table:: West edge, from north to south
+   :header-rows: 1
+
+   * - pins
+     - direction
+     - width
+   * - ``clk``
+     - in
+     - 1
+   * - ``rst_n``
+     - in
+     - 1
+   * - ``update_strobe``
+     - in
+     - 1
+   * - ``ring_clk``
+     - in
+     - 1
+   * - ``ring_rst_n``
+     - in
+     - 1
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 8
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 8
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+   * - ``scan_in``
+     - in
+     - 17
+   * - ``scan_out``
+     - out
+     - 17
+
+The west pins stand 5.04 um apart in the lowest 340 um of the edge, because
+the field-table macros stand against the rest of it. In functional mode
+``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in`` may be left at 0.
+Chains 0 to 15 shift on ``clk`` and chain 16 on ``ring_clk``.
+
+Register ring
+-------------
+
+Ring packets are addressed by hop count, so the block has no identifier. The
+chip decides where the block stands on the ring. A packet for the block leaves
+the host with a hop count equal to the number of nodes between the host and
+the block, so the first node after the host is reached with 0. Each node
+forwards a packet only after it has taken all 7 bytes, so every node on the
+loop adds at least 7 cycles of ``ring_clk`` to a packet's round trip. The host
+must keep one packet on the ring at a time (Interface, section Register ring).
+
+Power
+-----
+
+The block's supply pins, VDD and VSS, are its vertical TopMetal1 stripes.
+TopMetal2 is left free over the whole block, so the chip's grid can run on
+TopMetal2 and connect to the TopMetal1 pins with vias along their length. The
+SRAM array supply is joined to VDD inside the block.
+
+The specification allows 3% static IR drop per rail in total, and the drops of
+the block and of the chip add. The block's share is measured from its
+TopMetal1 pins to the cells and macros, and the figure of each routed pass is
+in runs/. The chip must keep its own drop, from its supply pads to the block's
+TopMetal1 pins, within 3% less the block's figure, so that the two together
+stay within 3%.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both revisions and places their views under
+build/handoff, in base/ for the standard revision and extended_life/ for the
+extended-life revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - commutation_engine.gds
+     - merged layout with the SRAM macros
+   * - LEF
+     - commutation_engine.lef
+     - outline, pins, supply pins and routing obstructions
+   * - Liberty
+     - commutation_engine_slow.lib, commutation_engine_fast.lib
+     - timing at the slow (1.08 V, 125 C) and fast (1.32 V) corners
+   * - netlist
+     - commutation_engine.v
+     - routed netlist with the scan chains
+   * - SPEF
+     - commutation_engine_slow.spef, commutation_engine_fast.spef
+     - extracted parasitics at each corner
+   * - SDC
+     - commutation_engine_func.sdc, commutation_engine_shift.sdc
+     - constraints of each mode
+
+The LEF views of the two revisions are the same, so the chip's floorplan does
+not depend on the revision. The timing views and the netlist differ, and the
+chip is timed with the views of the revision that it builds.
+
+Revisions
+---------
+
+The standard revision is the block as built by the flow. The extended-life
+revision is made from the standard revision's routed database by a timing ECO,
+for a hold uncertainty of 60 ps at both corners and a core-net transition limit
+of 0.8 ns. The ECO adds, resizes or moves a few cells. It changes neither the
+RTL, nor the macros, pins, grid or clock tree, and its netlist is proved
+equivalent to the frozen RTL. Both revisions are signed off against their own
+limits, and the results of each are in runs/.
