@@ -32,7 +32,18 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=worst",
+      "+test=edges",
+      "+test=rules",
+      "+test=table",
+      "+test=backpressure",
+      "+test=core_reset +case=workload",
+      "+test=ring_reset +case=workload",
+      "+test=resets +case=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/commutation_model.py",
