@@ -37,7 +37,6 @@ module setpoint_store #(
 
   // tiles are written in walk order, so a count gives the row
   logic [TILE_BITS-1:0] write_tile;
-  logic [7:0]           write_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,38 +50,51 @@ module setpoint_store #(
     end
   end
 
-  if (LANES == 16) begin : g_row_16
+  // 8 lanes hold the lower half of a block and write the whole block with its upper half,
+  // so that a walk takes 256 write cycles from the stream at either lane count
+  logic                 write_block;
+  logic [7:0]           write_row;
+  logic [3:0][63:0]     block_data;
+
+  if (LANES == 16) begin : g_block_16
+    assign write_block = write_valid;
     assign write_row = write_tile;
-  end else begin : g_row_8
+    assign block_data = setpoint;
+  end else begin : g_block_8
+    logic         lower_clk;
+    logic [127:0] lower_half;
+
+    clock_gate u_lower_clock_gate (
+      .clk         (clk),
+      .enable      (write_valid & ~write_tile[0]),
+      .test_enable (scan_en),
+      .gated_clk   (lower_clk)
+    );
+
+    always_ff @(posedge lower_clk) begin
+      lower_half <= setpoint;
+    end
+
+    assign write_block = write_valid & write_tile[0];
     assign write_row = 8'(write_tile >> 1);
+    assign block_data = {setpoint, lower_half};
   end
 
   // a write wins over a read
-  assign read_grant = read_request & ~write_valid;
+  assign read_grant = read_request & ~write_block;
 
   logic [3:0][63:0] memory_data;
 
   // buffer k holds set points 4k to 4k+3, coil row k of each block
   for (genvar k = 0; k < 4; k++) begin : u_setpoint_buffer
-    logic        write_hit;
-    logic [63:0] row_data;
-
-    if (LANES == 16) begin : g_write_16
-      assign write_hit = write_valid;
-      assign row_data = {setpoint[4 * k + 3], setpoint[4 * k + 2], setpoint[4 * k + 1], setpoint[4 * k]};
-    end else begin : g_write_8
-      assign write_hit = write_valid & (write_tile[0] == k[1]);
-      assign row_data = {setpoint[4 * k[0] + 3], setpoint[4 * k[0] + 2], setpoint[4 * k[0] + 1], setpoint[4 * k[0]]};
-    end
-
     sram_512x64 u_sram (
       .clk        (clk),
       .quiet_n    (quiet_n),
       .scan_en    (scan_en),
-      .enable     (write_hit | read_grant),
-      .write      (write_hit),
-      .address    (write_valid ? {write_frame, write_row} : {read_frame, read_row}),
-      .write_data (row_data),
+      .enable     (write_block | read_grant),
+      .write      (write_block),
+      .address    (write_block ? {write_frame, write_row} : {read_frame, read_row}),
+      .write_data (block_data[k]),
       .read_data  (memory_data[k])
     );
   end
