@@ -1,0 +1,121 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+
+# the flow runs laypnr in place of OpenROAD
+OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
+export OPENROAD_EXE
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version; $(LAYPNR) --version)
+
+# lint
+LINT_DIR := $(SYNTH_DIR)/lint
+
+.PHONY: rtl-lint
+rtl-lint: $(RTL)
+	@mkdir -p $(LINT_DIR)
+	@printf 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);\nendmodule\n' > $(LINT_DIR)/cells.v
+	$(GATESYN) lint --top $(TOP) --rules chip --portable --empty-blackboxes --gate sg13g2_slgcp_1 \
+	  --ours $(LINT_DIR)/cells.v \
+	  --ours $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  --ours $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	  --ours $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $(RTL)
+
+# synthesis
+# $(1) folder, $(2) sources; the netlist is FOLDER/$(TOP).v
+define synthesize
+	@rm -rf $(1)/stages $(1)/reports $(1)/$(TOP).v
+	@mkdir -p $(1)/stages $(1)/reports
+	@echo "synthesis of $(TOP) into $(1)"
+	@$(GATESYN) tools/synth.tcl $(1)/$(TOP).v $(1)/reports $(1)/stages constraints/func.sdc $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)' $(1)/synth.log || true
+	@$(PYTHON) tools/synth_summary.py $(1)/reports $(1)/synth.log | tee $(1)/summary.txt
+endef
+
+$(STAMPS)/synth.sha256: STAMP_FILES = $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(STAMPS)/synth.sha256: STAMP_TEXT = $(TOOL_VERSIONS)
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha256
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
+
+# the 8-lane count comes from a copy of the RTL whose top has the other default
+LANES8_DIR := $(SYNTH_DIR)/lanes8
+
+$(STAMPS)/synth-lanes8.sha256: STAMP_FILES = $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(STAMPS)/synth-lanes8.sha256: STAMP_TEXT = $(TOOL_VERSIONS)
+
+$(LANES8_DIR)/$(TOP).v: $(STAMPS)/synth-lanes8.sha256
+	@rm -rf $(LANES8_DIR)/rtl
+	@mkdir -p $(LANES8_DIR)/rtl
+	@cp $(RTL) $(LANES8_DIR)/rtl/
+	@sed -i 's/parameter int LANES = 16/parameter int LANES = 8/' $(LANES8_DIR)/rtl/$(TOP).sv
+	@grep -q 'parameter int LANES = 8' $(LANES8_DIR)/rtl/$(TOP).sv || { echo "no LANES default in $(TOP).sv"; exit 1; }
+	$(call synthesize,$(LANES8_DIR),$(addprefix $(LANES8_DIR)/rtl/,$(notdir $(RTL))))
+
+.PHONY: synth-lanes8
+synth-lanes8: $(LANES8_DIR)/$(TOP).v
+
+# equivalence
+# eqcheck refuses paths through the build link, so it works in the real folder
+EQCHECK_DIR = $(realpath build)/synth/eqcheck
+NETLIST ?= $(SYNTH_NETLIST)
+EQCHECK_NAME = $(basename $(notdir $(NETLIST)))
+REFERENCE_DIR := $(SYNTH_DIR)/reference
+
+$(STAMPS)/reference.sha256: STAMP_FILES = $(RTL) tools/tools.mk
+$(STAMPS)/reference.sha256: STAMP_TEXT = $(TOOL_VERSIONS)
+
+$(REFERENCE_DIR)/$(TOP).v: $(STAMPS)/reference.sha256
+	@mkdir -p $(REFERENCE_DIR)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) -o $@ --findings $@.findings $(RTL)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	  -o $(REFERENCE_DIR)/$(TOP)_without_scan.v --findings $(REFERENCE_DIR)/$(TOP)_without_scan.v.findings $(RTL)
+
+# a netlist with scan flip-flops has its chains stitched, so scan_out leaves both designs
+.PHONY: eqcheck
+eqcheck: $(REFERENCE_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(NETLIST)
+	@test -n "$(realpath build)" || { echo "eqcheck: no build folder"; exit 1; }
+	@work=$(EQCHECK_DIR)/$(EQCHECK_NAME); \
+	if grep -q 'sg13g2_sdf' $(NETLIST); then reference=$(REFERENCE_DIR)/$(TOP)_without_scan.v; else reference=$(REFERENCE_DIR)/$(TOP).v; fi; \
+	digest=$$(cat $(NETLIST) $$reference $(SYNTH_DIR)/stages/hints.lec tools/eqcheck.yaml.in tools/tools.mk | sha256sum | cut -d' ' -f1); \
+	if [ "$$digest" = "$$(cat $$work/proved 2>/dev/null)" ]; then echo "eqcheck: $(NETLIST) already proved"; exit 0; fi; \
+	rm -rf $$work && mkdir -p $$work/in && \
+	cp $$reference $$work/in/reference.v && cp $$reference.boxes $$work/in/reference.v.boxes && \
+	cp -r $(SYNTH_DIR)/stages $$work/in/stages && \
+	if [ $$reference = $(REFERENCE_DIR)/$(TOP).v ]; then cp $(NETLIST) $$work/in/netlist.v; \
+	else $(PYTHON) tools/remove_outputs.py $(NETLIST) $$work/in/netlist.v $(TOP) scan_out || exit 1; fi; \
+	liberty=$$(printf "'%s', " $(SLOW_LIBERTY)); \
+	sed "s|@LIBERTY@|$${liberty%, }|" tools/eqcheck.yaml.in > $$work/job.yaml; \
+	echo "eqcheck: $(NETLIST) against the RTL in $$work"; \
+	start=$$(date +%s); \
+	(cd $$work && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
+	grep -h 'Verdict' $$work/eqcheck.out || tail -5 $$work/eqcheck.out; \
+	echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ]; then echo $$digest > $$work/proved; fi; \
+	exit $$status
+
+# netlist of the placed design, from its DEF
+PLACED_NETLIST := $(SYNTH_DIR)/placed/$(TOP).v
+
+$(STAMPS)/placed-netlist.sha256: STAMP_FILES = $(PLACED_DEF) tools/tools.mk
+$(STAMPS)/placed-netlist.sha256: STAMP_TEXT = $(TOOL_VERSIONS)
+
+$(PLACED_NETLIST): $(STAMPS)/placed-netlist.sha256
+	@mkdir -p $(@D)
+	@printf '%s\n' \
+	  'read_lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef' \
+	  'read_lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef' \
+	  'read_lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef' \
+	  'read_lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef' \
+	  'read_def $(PLACED_DEF)' \
+	  'write_verilog $@.tmp' > $(@D)/write_netlist.tcl
+	$(LAYPNR) -no_init -no_splash -threads 4 -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
+	@mv $@.tmp $@
