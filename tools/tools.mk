@@ -45,22 +45,25 @@ $(STAMPS)/synth.sha256: STAMP_TEXT = $(TOOL_VERSIONS)
 $(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sha256
 	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
-# the 8-lane count comes from a copy of the RTL whose top has the other default
-LANES8_DIR := $(SYNTH_DIR)/lanes8
+# each lane count is built from a copy of the RTL whose top has that default
+# $(1) lane count
+define lane_build
+$(STAMPS)/synth-lanes$(1).sha256: STAMP_FILES = $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(STAMPS)/synth-lanes$(1).sha256: STAMP_TEXT = $(TOOL_VERSIONS)
 
-$(STAMPS)/synth-lanes8.sha256: STAMP_FILES = $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk
-$(STAMPS)/synth-lanes8.sha256: STAMP_TEXT = $(TOOL_VERSIONS)
+$(SYNTH_DIR)/lanes$(1)/$(TOP).v: $(STAMPS)/synth-lanes$(1).sha256
+	@rm -rf $(SYNTH_DIR)/lanes$(1)/rtl
+	@mkdir -p $(SYNTH_DIR)/lanes$(1)/rtl
+	@cp $(RTL) $(SYNTH_DIR)/lanes$(1)/rtl/
+	@sed -i -E 's/parameter int LANES = [0-9]+/parameter int LANES = $(1)/' $(SYNTH_DIR)/lanes$(1)/rtl/$(TOP).sv
+	@grep -q 'parameter int LANES = $(1)$$$$' $(SYNTH_DIR)/lanes$(1)/rtl/$(TOP).sv || { echo "no LANES default in $(TOP).sv"; exit 1; }
+	$$(call synthesize,$(SYNTH_DIR)/lanes$(1),$(addprefix $(SYNTH_DIR)/lanes$(1)/rtl/,$(notdir $(RTL))))
 
-$(LANES8_DIR)/$(TOP).v: $(STAMPS)/synth-lanes8.sha256
-	@rm -rf $(LANES8_DIR)/rtl
-	@mkdir -p $(LANES8_DIR)/rtl
-	@cp $(RTL) $(LANES8_DIR)/rtl/
-	@sed -i 's/parameter int LANES = 16/parameter int LANES = 8/' $(LANES8_DIR)/rtl/$(TOP).sv
-	@grep -q 'parameter int LANES = 8' $(LANES8_DIR)/rtl/$(TOP).sv || { echo "no LANES default in $(TOP).sv"; exit 1; }
-	$(call synthesize,$(LANES8_DIR),$(addprefix $(LANES8_DIR)/rtl/,$(notdir $(RTL))))
+.PHONY: synth-lanes$(1)
+synth-lanes$(1): $(SYNTH_DIR)/lanes$(1)/$(TOP).v
+endef
 
-.PHONY: synth-lanes8
-synth-lanes8: $(LANES8_DIR)/$(TOP).v
+$(foreach lanes,8 16,$(eval $(call lane_build,$(lanes))))
 
 # equivalence
 # eqcheck refuses paths through the build link, so it works in the real folder
