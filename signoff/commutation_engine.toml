@@ -19,3 +19,42 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive through shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is sampled by its own synchronizer, so both of its edges reach the core on clock edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset clears its synchronizer at once and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_register_bank.ack", "u_register_bank.core_active"]
+reason = "request, acknowledge and the core's reset state each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_addr", "u_ring_node.req_write", "u_ring_node.req_wdata"]
+reason = "held while the request is up, and used by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.ack_rdata", "u_register_bank.ack_error"]
+reason = "held while the acknowledge is up, and taken by the ring node only after the synchronized acknowledge"

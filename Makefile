@@ -1,0 +1,118 @@
+TOP := commutation_engine
+CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+RTL := $(call design,d["files"])
+BENCH := $(call design,d["bench"]["files"])
+
+STAMPS := build/stamps
+SYNTH_DIR := build/synth
+RESULTS := $(CURDIR)/build/flow/results/ihp-sg13g2/$(TOP)/base
+SYNTH_NETLIST := $(RESULTS)/1_2_yosys.v
+SYNTH_SDC := $(RESULTS)/1_2_yosys.sdc
+PLACED_DEF := $(RESULTS)/3_place.def
+FINAL_NETLIST := $(RESULTS)/6_final.v
+
+.PHONY: all
+all: synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+# the last netlist that the flow has written
+FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
+
+# content stamps
+# a stamp is rewritten only when the digest of its files changes, so the stages behind it
+# follow content and not dates
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_FILES) > $@.new
+	@echo '$(STAMP_TEXT)' >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis, handed to the flow
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+$(SYNTH_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# testbench on the RTL
+$(STAMPS)/bench.sha256: STAMP_FILES = design.json $(CONFIG) signoff/$(TOP).limits.toml $(RTL) $(BENCH) \
+  $(shell find tests/cases -type f 2>/dev/null | sort)
+
+build/bench.passed: $(STAMPS)/bench.sha256
+	@rm -f $@
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	@touch $@
+
+.PHONY: bench
+bench: build/bench.passed
+
+# the project's own tests
+.PHONY: model-test lanes8-test test
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+lanes8-test:
+	@if [ -f tests/tb_lanes8.sh ]; then bash tests/tb_lanes8.sh; else echo "no 8-lane test yet"; fi
+
+test: model-test lanes8-test
+
+# constraints and taps on the placed design
+$(STAMPS)/early.sha256: STAMP_FILES = $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc \
+  $(CONFIG) signoff/$(TOP).limits.toml
+
+build/early.passed: $(STAMPS)/early.sha256
+	@rm -f $@
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+	@touch $@
+
+.PHONY: early early-synth
+early: build/early.passed
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(TOP).early-synth
+
+# continuous integration
+# every step runs after a failure too, so one failure does not hide the next
+CI_STEPS := bench model-test synth place early check-floorplan eqcheck-flow
+
+.PHONY: eqcheck-flow ci
+eqcheck-flow:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_NETLIST)
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# full rebuild and sign-off
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory synth final
+	signoff run $(CONFIG)
+
+.PHONY: clean
+clean:
+	rm -rf build/synth build/stamps build/signoff build/bench.passed build/early.passed
