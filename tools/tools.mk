@@ -87,7 +87,8 @@ eqcheck: $(REFERENCE_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(NETLIST)
 	@test -n "$(realpath build)" || { echo "eqcheck: no build folder"; exit 1; }
 	@work=$(EQCHECK_DIR)/$(EQCHECK_NAME); \
 	if grep -q 'sg13g2_sdf' $(NETLIST); then reference=$(REFERENCE_DIR)/$(TOP)_without_scan.v; else reference=$(REFERENCE_DIR)/$(TOP).v; fi; \
-	digest=$$(cat $(NETLIST) $$reference $(SYNTH_DIR)/stages/hints.lec tools/eqcheck.yaml.in tools/tools.mk | sha256sum | cut -d' ' -f1); \
+	digest=$$( { cat $(NETLIST) $$reference $(SYNTH_DIR)/stages/hints.lec tools/eqcheck.yaml.in tools/tools.mk; \
+	  echo '$(TOOL_VERSIONS)'; } | sha256sum | cut -d' ' -f1); \
 	if [ "$$digest" = "$$(cat $$work/proved 2>/dev/null)" ]; then echo "eqcheck: $(NETLIST) already proved"; exit 0; fi; \
 	rm -rf $$work && mkdir -p $$work/in && \
 	cp $$reference $$work/in/reference.v && cp $$reference.boxes $$work/in/reference.v.boxes && \
