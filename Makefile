@@ -82,7 +82,7 @@ build/early.passed: $(STAMPS)/early.sha256
 	@touch $@
 
 .PHONY: early early-synth
-early: build/early.passed
+early: place build/early.passed
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out build/signoff/$(TOP).early-synth
