@@ -89,7 +89,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := bench model-test synth place early check-floorplan eqcheck-flow
+CI_STEPS := rtl-lint bench model-test synth place early check-floorplan eqcheck-flow
 
 .PHONY: eqcheck-flow ci
 eqcheck-flow:
