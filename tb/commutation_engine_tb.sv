@@ -1051,6 +1051,14 @@ module commutation_engine_tb;
     @(negedge clk);
   endtask
 
+  // returns just before the falling ring edge at which a packet starts in the same phase against clk
+  task automatic align_ring_phase();
+    @(posedge ring_clk);
+    while (ring_cycle % 4 != 3) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
   // core reset run
   task automatic run_core_reset();
     int sent;
@@ -1134,6 +1142,45 @@ module commutation_engine_tb;
     @(negedge clk);
     run_update(3);
     wait_idle(20000);
+
+    // minimum core resets timed against the request, with the two clocks in one phase every time,
+    // so that the ring side misses some of them and the core finds the request pending
+    reg_write(REG_CONTROL, 32'd0, 1'b0);
+    answered = 0;
+    refused_answers = 0;
+    for (int j = 0; j < 56; j++) begin
+      offset = 330.0 + 3.1 * j;
+      align_ring_phase();
+      fork
+        begin
+          ring_access(1'b1, REG_CONTROL, 32'd1, 8'd0, outcome, error, value);
+        end
+        begin
+          @(ring_tx_started);
+          #(offset);
+          pulse_core_reset(4);
+        end
+      join
+      if (outcome != 0) begin
+        fail($sformatf("no response to a write with a core reset %0.1f ns after its first byte", offset));
+      end else if (error) begin
+        refused_answers++;
+      end
+      repeat (4) begin
+        @(negedge ring_clk);
+      end
+      reg_read(REG_CONTROL, 1'b0, value);
+      if (outcome == 0 && error && value != 0) begin
+        fail($sformatf("a write refused across a core reset %0.1f ns after its first byte was performed", offset));
+      end
+      if (value != 0) begin
+        reg_write(REG_CONTROL, 32'd0, 1'b0);
+      end
+    end
+    $display("minimum core reset around a write: %0d of 56 refused", refused_answers);
+    if (refused_answers == 0) begin
+      fail("no write was pending across a minimum core reset: the sweep missed the case");
+    end
 
     // a write caught by the core reset is never performed after it: the reset is long enough
     // to cover the request whatever the node's own delay, so CONTROL must read 0 afterwards
