@@ -63,14 +63,15 @@ build/bench.passed: $(STAMPS)/bench.sha256
 bench: build/bench.passed
 
 # the project's own tests
-.PHONY: model-test lanes8-test test
+.PHONY: model-test lanes-test test
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 
-lanes8-test:
-	@if [ -f tests/tb_lanes8.sh ]; then bash tests/tb_lanes8.sh; else echo "no 8-lane test yet"; fi
+# the testbench on a copy of the RTL with the other lane count
+lanes-test:
+	bash tests/tb_lanes.sh 16
 
-test: model-test lanes8-test
+test: model-test lanes-test
 
 # constraints and taps on the placed design
 $(STAMPS)/early.sha256: STAMP_FILES = $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc \
@@ -89,7 +90,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench model-test synth place early check-floorplan eqcheck-flow
+CI_STEPS := rtl-lint bench test synth place early check-floorplan eqcheck-flow
 
 .PHONY: eqcheck-flow ci
 eqcheck-flow:
