@@ -308,7 +308,7 @@ module commutation_engine_tb;
   endtask
 
   function automatic bit in_reset_window(input longint edge_number);
-    if (edge_number < reset_fall_edge + 3) begin
+    if (test_mode || edge_number < reset_fall_edge + 3) begin
       return 1'b0;
     end
     return reset_rise_edge < 0 || edge_number <= reset_rise_edge + 3;
@@ -880,8 +880,8 @@ module commutation_engine_tb;
         previous = i + 1;
       end
     end
-    if (update_count < 4) begin
-      fail($sformatf("case %s has %0d plain updates, the run needs 4", case_name, update_count));
+    if (update_count < 6) begin
+      fail($sformatf("case %s has %0d plain updates, the run needs 6", case_name, update_count));
       finish_run();
     end
   endtask
@@ -936,6 +936,21 @@ module commutation_engine_tb;
       end
     end
     return -1;
+  endfunction
+
+  // data of beat n of update u
+  function automatic logic [63:0] update_beat(input int u, input int n);
+    int beats;
+    beats = 0;
+    for (int i = update_first[u]; i < update_last[u]; i++) begin
+      if (ops[i][79:76] == OP_BEAT) begin
+        if (beats == n) begin
+          return ops[i][63:0];
+        end
+        beats++;
+      end
+    end
+    return '0;
   endfunction
 
   // table entry that the coil nearest the first mover of update u reads
@@ -1221,6 +1236,52 @@ module commutation_engine_tb;
     // traffic afterwards
     recover_core(1'b1);
     run_update(4);
+    wait_idle(20000);
+
+    // a record whose last beat comes with the strobe was open at the strobe, so the walk finds no mover
+    reg_read(REG_DISCARDED, 1'b0, value);
+    cut = record_cut_point(5, 1);
+    send_update_beats(5, cut + 1, sent);
+    send_beat(update_beat(5, cut + 1), 1'b1, 1'b1, 0, taken);
+    expect_walk(ZERO_FRAME, 256, 512, strobe_edge);
+    wait_idle(20000);
+    reg_expect(REG_DISCARDED, 32'hFFFF_FFFF, value + 1);
+
+    // a load that ends early leaves its last beat unwritten
+    reg_write(REG_CONTROL, 32'd0, 1'b0);
+    @(negedge clk);
+    entry = entry_in_use(5);
+    load_header = 64'h2000_0000_0002_0000 | 64'(entry);
+    beat(load_header, 1'b0);
+    beat(~table_entries[entry], 1'b1);
+    reg_expect(REG_DISCARDED, 32'hFFFF_FFFF, value + 2);
+    reg_write(REG_CONTROL, 32'd1, 1'b0);
+    @(negedge clk);
+    run_update(5);
+    wait_idle(20000);
+
+    // in test mode the reset bypasses its synchronizer both ways
+    test_mode = 1'b1;
+    idle_cycles(4);
+    #(clk_period * 0.2);
+    rst_n = 1'b0;
+    core_epoch++;
+    #1.0;
+    if (mover_ready !== 1'b0) begin
+      fail("mover_ready stayed high after rst_n fell in test mode");
+    end
+    @(negedge clk);
+    #(clk_period * 0.2);
+    rst_n = 1'b1;
+    @(negedge clk);
+    @(negedge clk);
+    if (mover_ready !== 1'b1) begin
+      fail("mover_ready not high two edges after rst_n rose in test mode");
+    end
+    idle_cycles(4);
+    test_mode = 1'b0;
+    recover_core(1'b1);
+    run_update(0);
     wait_idle(20000);
   endtask
 
