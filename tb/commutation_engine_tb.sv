@@ -1705,6 +1705,9 @@ module commutation_engine_tb;
       default: run_ops();
     endcase
 
+    // a frame that no strobe asked for shows within a walk's length
+    idle_cycles(1200);
+
     if (walks_started == 0) begin
       $display("no walk in this run");
     end else if (walks_measured == 0) begin
