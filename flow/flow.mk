@@ -1,0 +1,62 @@
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/commutation_engine/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/commutation_engine/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PYTHON ?= $(or $(PYTHON),python3)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+  $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE))
+
+FLOW_LIBERTY := $(FLOW_WORK)/liberty
+FLOW_MEMORY_LIBS := $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_LIBERTY)/$(memory)_$(corner).lib))
+
+# memory views with the output load limit in picofarads
+$(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed -E 's/max_capacitance( *): *"6\.4e-14"/max_capacitance\1: 0.064/' $< > $@.tmp
+	@grep -q 'max_capacitance *: 0.064' $@.tmp || { echo "$<: output load limit not found"; exit 1; }
+	@mv $@.tmp $@
+
+FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MEMORY_LIBS) \
+  flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pin_registers.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/pin_cells.tcl flow/place_repair.tcl
+CTS_INPUTS = flow/post_cts.tcl constraints/func.sdc
+ROUTE_INPUTS =
+FINAL_INPUTS =
+
+# a stage runs when its stamp differs from the saved one, and starts from the
+# database that the stage before it saved
+# $(1) stage, $(2) stage before it or -, $(3) inputs, $(4) steps of the flow
+define flow_stage
+.PHONY: $(1)
+$(1): $(if $(filter-out -,$(2)),$(2)) $(filter $(FLOW_RESULTS)/% $(FLOW_LIBERTY)/%,$(3))
+	@mkdir -p $(FLOW_STAMPS)
+	@stamp=$$$$($(FLOW_PYTHON) flow/stage_stamp.py $(FLOW_STAMPS) $(1) $(2) flow/config.mk $(3)) && \
+	if [ "$$$$stamp" = "$$$$(cat $(FLOW_STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).sha && \
+	  $(ORFS) $(4) && \
+	  echo $$$$stamp > $(FLOW_STAMPS)/$(1).sha; \
+	fi
+endef
+
+$(eval $(call flow_stage,floorplan,-,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan))
+$(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place))
+$(eval $(call flow_stage,cts,place,$(CTS_INPUTS),do-cts))
+$(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),do-route))
+$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),do-final))
+
+.PHONY: check-floorplan
+check-floorplan: place
+	$(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
+
+.PHONY: layout-images
+layout-images: place
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  openroad -gui -exit -no_splash -threads 8 flow/images.tcl

@@ -1,0 +1,7 @@
+# port budgets count from the built tree, so the constraints are read again first
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement
