@@ -42,7 +42,8 @@
       "+test=backpressure",
       "+test=core_reset +case=workload",
       "+test=ring_reset +case=workload",
-      "+test=resets +case=workload"
+      "+test=resets +case=workload",
+      "+test=numbering +case=workload"
     ]
   },
   "spec": "doc/interface.rst",

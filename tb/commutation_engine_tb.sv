@@ -370,6 +370,9 @@ module commutation_engine_tb;
 
   // register ring: receiver
   logic [55:0] ring_responses [$];
+  realtime ring_response_starts [$];
+  realtime rx_start = 0;
+  realtime response_start = 0;
   logic [55:0] rx_packet = '0;
   int rx_count = 0;
   bit rx_cut = 1'b0;
@@ -383,6 +386,9 @@ module commutation_engine_tb;
       rx_count = 0;
       rx_cut = 1'b0;
     end else if (ring_out_valid === 1'b1) begin
+      if (rx_count == 0) begin
+        rx_start = $realtime;
+      end
       if (rx_count < 7) begin
         rx_packet[8 * rx_count +: 8] = ring_out_data;
       end
@@ -390,6 +396,7 @@ module commutation_engine_tb;
     end else if (rx_count != 0) begin
       if (rx_count == 7) begin
         ring_responses.push_back(rx_packet);
+        ring_response_starts.push_back(rx_start);
       end else begin
         fail($sformatf("ring output packet of %0d bytes", rx_count));
       end
@@ -421,6 +428,7 @@ module commutation_engine_tb;
         fail($sformatf("ring packet %h arrived without a request", ring_responses[0]));
       end
       ring_responses.delete();
+      ring_response_starts.delete();
     end
     ring_stale_ok = 1'b0;
     for (int i = 0; i < length; i++) begin
@@ -444,6 +452,7 @@ module commutation_engine_tb;
     for (int i = 0; i < timeout && !got && ring_epoch == epoch; i++) begin
       if (ring_responses.size() != 0) begin
         response = ring_responses.pop_front();
+        response_start = ring_response_starts.pop_front();
         got = 1'b1;
       end else begin
         @(negedge ring_clk);
@@ -886,21 +895,34 @@ module commutation_engine_tb;
     end
   endtask
 
+  // renumbering the movers of an update leaves its frame and S as they were
+  int mover_rotation = 0;
+
+  function automatic logic [63:0] renumbered(input logic [63:0] header);
+    if (header[63:60] == 4'd1 && header[7:5] == 3'd0) begin
+      header[4:0] = header[4:0] + 5'(mover_rotation);
+    end
+    return header;
+  endfunction
+
   // record and marker beats of update u, up to stop_after beats (-1: all)
   task automatic send_update_beats(input int u, input int stop_after, output int sent);
     logic [79:0] word;
     bit taken;
+    bit at_header;
     sent = 0;
+    at_header = 1'b1;
     for (int i = update_first[u]; i < update_last[u]; i++) begin
       word = ops[i];
       if (word[79:76] == OP_BEAT) begin
         if (stop_after >= 0 && sent == stop_after) begin
           return;
         end
-        send_beat(word[63:0], word[72], 1'b0, 0, taken);
+        send_beat(at_header ? renumbered(word[63:0]) : word[63:0], word[72], 1'b0, 0, taken);
         if (!taken) begin
           return;
         end
+        at_header = word[72];
         sent++;
       end
     end
@@ -1087,6 +1109,7 @@ module commutation_engine_tb;
     bit error;
     logic [31:0] value;
     realtime offset;
+    int pending_answers;
 
     find_updates();
     beat(MARKER, 1'b1);
@@ -1163,6 +1186,7 @@ module commutation_engine_tb;
     reg_write(REG_CONTROL, 32'd0, 1'b0);
     answered = 0;
     refused_answers = 0;
+    pending_answers = 0;
     for (int j = 0; j < 56; j++) begin
       offset = 330.0 + 3.1 * j;
       align_ring_phase();
@@ -1181,6 +1205,11 @@ module commutation_engine_tb;
       end else if (error) begin
         refused_answers++;
       end
+
+      // an error answer that starts 31 cycles or more after the reset is the core's own, for a pending request
+      if (outcome == 0 && error && response_start > core_reset_end + 31.0 * clk_period) begin
+        pending_answers++;
+      end
       repeat (4) begin
         @(negedge ring_clk);
       end
@@ -1192,9 +1221,12 @@ module commutation_engine_tb;
         reg_write(REG_CONTROL, 32'd0, 1'b0);
       end
     end
-    $display("minimum core reset around a write: %0d of 56 refused", refused_answers);
+    $display("minimum core reset around a write: %0d of 56 refused, %0d of them by the core after the reset", refused_answers, pending_answers);
     if (refused_answers == 0) begin
       fail("no write was pending across a minimum core reset: the sweep missed the case");
+    end
+    if (pending_answers == 0) begin
+      fail("no error answer came from the core after a minimum reset: a pending write was performed, or the sweep missed the case");
     end
 
     // a write caught by the core reset is never performed after it: the reset is long enough
@@ -1322,10 +1354,22 @@ module commutation_engine_tb;
 
     // packets for other nodes, done packets, wrong lengths, a packet while busy
     ring_acquire();
-    ring_send({72'd0, 32'h0000_0001, REG_CONTROL, 8'h01, 8'd3}, 7);
-    ring_wait_response(60, ring_epoch, got, response);
-    if (!got || response != {32'h0000_0001, REG_CONTROL, 8'h01, 8'd2}) begin
-      fail($sformatf("packet with hop count 3 came back as %h (got %0b)", response, got));
+    for (int hop = 1; hop <= 10; hop++) begin
+      logic [7:0] count;
+      logic [55:0] packet;
+      count = hop == 10 ? 8'd255 : 8'(hop);
+      packet = {32'hA5C3_0F01 ^ {4{count}}, REG_CONTROL ^ count, 8'(hop % 2), count};
+      ring_send({72'd0, packet}, 7);
+      ring_wait_response(60, ring_epoch, got, response);
+      if (!got || response != {packet[55:8], count - 8'd1}) begin
+        fail($sformatf("packet %h with hop count %0d came back as %h (got %0b)", packet, count, response, got));
+      end
+      packet[15:8] = hop % 2 ? 8'hC1 : 8'h80;
+      ring_send({72'd0, packet}, 7);
+      ring_wait_response(60, ring_epoch, got, response);
+      if (!got || response != packet) begin
+        fail($sformatf("done packet %h came back as %h (got %0b)", packet, response, got));
+      end
     end
     ring_send({72'd0, 32'h1234_5678, REG_CONTROL, 8'hC1, 8'd0}, 7);
     ring_wait_response(60, ring_epoch, got, response);
@@ -1529,6 +1573,47 @@ module commutation_engine_tb;
     wait_idle(20000);
   endtask
 
+  // numbering run: an update with a mover on coil (0,0), replayed with its mover indices rotated,
+  // so that each index in turn carries that mover into the first tiles of the walk
+  function automatic int corner_update();
+    logic [79:0] word;
+    bit at_header;
+    bit next_is_position;
+    for (int u = 0; u < update_count; u++) begin
+      at_header = 1'b1;
+      next_is_position = 1'b0;
+      for (int i = update_first[u]; i < update_last[u]; i++) begin
+        word = ops[i];
+        if (word[79:76] == OP_BEAT) begin
+          if (next_is_position && word[9:0] <= 10'd63 && word[25:16] <= 10'd63) begin
+            return u;
+          end
+          next_is_position = at_header && word[63:60] == 4'd1 && !word[72];
+          at_header = word[72];
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_numbering();
+    int u;
+    find_updates();
+    load_table_and_enable();
+    u = corner_update();
+    if (u < 0) begin
+      fail($sformatf("case %s has no mover on coil (0,0)", case_name));
+      return;
+    end
+    for (int rotation = 0; rotation < 32; rotation++) begin
+      mover_rotation = rotation;
+      run_update(u);
+      wait_idle(20000);
+    end
+    mover_rotation = 0;
+    reg_expect(REG_UPDATES, 32'hFFFF_FFFF, 32'd32);
+  endtask
+
   // reset run: both resets at their minimum lengths, alone and together
   bit trial_done = 1'b0;
 
@@ -1702,6 +1787,7 @@ module commutation_engine_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "resets": run_resets();
+      "numbering": run_numbering();
       default: run_ops();
     endcase
 
