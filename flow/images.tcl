@@ -34,6 +34,7 @@ save_image -area [list 0 0 [lindex $die_box 2] 300] -width 2400 $images/south_pi
 
 # global route congestion, when asked for
 if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   source $platform/setRC.tcl
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -congestion_report_file $images/congestion.rpt

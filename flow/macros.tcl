@@ -12,7 +12,7 @@ set row_height 3.78
 
 set ::macro_halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
-set bank_channel [expr {29 * $row_height}]
+set bank_channel [expr {32 * $row_height}]
 set pair_gap [expr {3 * $row_height}]
 set setpoint_channel [expr {29 * $row_height}]
 set record_channel [expr {20 * $row_height}]

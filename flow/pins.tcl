@@ -39,12 +39,12 @@ set setpoint_pitch 6.24
 set setpoint_start [expr {0.48 * round(($die_centre - $setpoint_pitch * [llength $setpoint_ports] / 2.0) / 0.48)}]
 place_row $setpoint_ports Metal2 $setpoint_start $setpoint_pitch south
 
-# west edge, below the western bank group, from north to south
+# west edge, below the western bank group, from north to south, 11 tracks apart
 set west_ports [concat clk rst_n update_strobe \
   ring_clk ring_rst_n ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8] \
   scan_en test_mode [bus scan_in 17] [bus scan_out 17]]
-set west_top [expr {$die_bottom + 340.2}]
-place_row $west_ports Metal3 $west_top -5.04 west
+set west_top [expr {$die_bottom + 306.18}]
+place_row $west_ports Metal3 $west_top -4.62 west
 
 set unplaced 0
 foreach bterm [$block getBTerms] {

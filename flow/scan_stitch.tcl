@@ -3,17 +3,6 @@ set dbu [$block getDbUnitsPerMicron]
 set core_chains 16
 set ring_chain 16
 
-# a first placement to stitch by, where fixed pins let the flow skip its own
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
-    incr unplaced
-  }
-}
-if {$unplaced > 0} {
-  global_placement -skip_io -density [place_density_with_lb_addon]
-}
-
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -247,20 +236,6 @@ close $report
 
 # scan_en tree, at most 8 loads a net as the kit's fanout limit asks
 # the timing repair leaves the net alone, since both modes hold it constant
-proc cluster_loads {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
-  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
-  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $loads]
-  set groups [expr {([llength $loads] + $size - 1) / $size}]
-  set half [expr {(($groups + 1) / 2) * $size}]
-  return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [cluster_loads [lrange $sorted $half end] $size]]
-}
-
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
