@@ -50,13 +50,13 @@ $(SYNTH_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
 
-# testbench on the RTL
+# testbench on the RTL, its mutants and coverage
 $(STAMPS)/bench.sha256: STAMP_FILES = design.json $(CONFIG) signoff/$(TOP).limits.toml $(RTL) $(BENCH) \
   $(shell find tests/cases -type f 2>/dev/null | sort)
 
 build/bench.passed: $(STAMPS)/bench.sha256
 	@rm -f $@
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/bench
 	@touch $@
 
 .PHONY: bench
