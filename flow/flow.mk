@@ -55,11 +55,14 @@ $(eval $(call flow_stage,final,route,$(FINAL_INPUTS),do-final))
 check-floorplan: place
 	$(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
 
+# pictures come from OpenROAD's viewer, which reads the layout as DEF
 .PHONY: layout-images
-layout-images: place
-	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+layout-images: congestion
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def IMAGE_DIR=$(FLOW_REPORTS)/images \
 	  openroad -gui -exit -no_splash -threads 8 flow/images.tcl
+	$(FLOW_PYTHON) flow/congestion_map.py --def $(FLOW_RESULTS)/3_place.def \
+	  --report $(FLOW_REPORTS)/3_congestion.rpt --output $(FLOW_REPORTS)/images/congestion.png
 
 .PHONY: congestion
 congestion: place

@@ -31,14 +31,3 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal2" visible true
 gui::set_display_controls "Layers/Metal3" visible true
 save_image -area [list 0 0 [lindex $die_box 2] 300] -width 2400 $images/south_pins.png
-
-# global route congestion, when asked for
-if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  source $platform/setRC.tcl
-  source $::env(FASTROUTE_TCL)
-  global_route -allow_congestion -congestion_report_file $images/congestion.rpt
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  save_image -area $die_box -width 2400 $images/congestion.png
-}

@@ -18,6 +18,7 @@ set setpoint_channel [expr {29 * $row_height}]
 set record_channel [expr {20 * $row_height}]
 set io_channel [expr {25 * $row_height}]
 set column_gap [expr {250 * $site_width}]
+set record_gap [expr {500 * $site_width}]
 
 # the first rotation stage combines banks 4x to 4x+3, so each of its sets stays on one side
 set west_banks {0 1 2 3 4 5 6 7}
@@ -100,18 +101,22 @@ place_memory [dict get $memories u_setpoint_buffer,2] $right_column $south_row M
 place_memory [dict get $memories u_setpoint_buffer,3] $right_column $north_row R0
 
 # record buffers, 2 x 2 at the north centre, each half a mirrored pair around its own channel
+# their corridor is twice the store's, since both halves send their words south through it
+set record_left [snap_down [expr {$core_centre - $record_gap / 2.0 - $bank_width}] 0.0 $site_width]
+set record_right [snap_down [expr {$core_centre + $record_gap / 2.0}] 0.0 $site_width]
 set upper_row [snap_down [expr {$core_top - $record_height}] $core_bottom $row_height]
 set lower_row [expr {$upper_row - $record_channel - $record_height}]
-place_memory [dict get $memories u_record_buffer,0] $left_column $upper_row R0
-place_memory [dict get $memories u_record_buffer,1] $left_column $lower_row MX
-place_memory [dict get $memories u_record_buffer,2] $right_column $upper_row R0
-place_memory [dict get $memories u_record_buffer,3] $right_column $lower_row MX
+place_memory [dict get $memories u_record_buffer,0] $record_left $upper_row R0
+place_memory [dict get $memories u_record_buffer,1] $record_left $lower_row MX
+place_memory [dict get $memories u_record_buffer,2] $record_right $upper_row R0
+place_memory [dict get $memories u_record_buffer,3] $record_right $lower_row MX
 
 # wiring corridors between the centre columns stay free of logic
 set corridor_left [expr {$left_column + $bank_width + $::macro_halo}]
 set corridor_right [expr {$right_column - $::macro_halo}]
 create_blockage -region [list $corridor_left $south_row $corridor_right \
   [expr {$north_row + $bank_height}]] -soft
-create_blockage -region [list $corridor_left $lower_row $corridor_right $core_top] -soft
+create_blockage -region [list [expr {$record_left + $bank_width + $::macro_halo}] $lower_row \
+  [expr {$record_right - $::macro_halo}] $core_top] -soft
 
 source [file join $::env(FLOW_DIR) pin_registers.tcl]
