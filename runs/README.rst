@@ -83,6 +83,16 @@ estimate.
      - 1.771
      - 110,835
      - `place-02 <place-02.rst>`__
+   * - cts-01
+     - clock tree
+     - +0.87
+     - 0
+     - +0.15
+     - not run
+     - not run
+     - 1.930
+     - not recorded
+     - `place-02 <place-02.rst>`__
 
 The placed layout of place-02d, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map (flow/congestion_map.py, yellow

@@ -63,6 +63,16 @@ reported overflow on the same placement (23,308), but the router's own estimate
 of what detailed routing can fill stays at 2.9% of the die above 100%, so the
 kit's at-size adjustments (0.65, 0.5, 0.15) are kept.
 
+A first clock tree
+------------------
+
+The clock-tree stage ran once on place-02d with the flow's stock tree settings,
+to see that its rules work: setup +0.87 ns and hold +0.15 ns at the slow corner
+after repair, with 2,047 hold buffers, mostly on memory inputs, and a
+utilization of 57.9%. The tree is not yet designed: the latest ``clk`` leaf is
+4.26 ns from the source, and the memory clock pins are not yet taken from a
+higher level of the tree. Hold at the fast corner was not reported.
+
 Open
 ----
 
