@@ -438,8 +438,9 @@ def main():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "ihp-sg13g2", "lef"))
-    parser.add_argument("--utilization", nargs=2, type=float, default=(45.0, 60.0), metavar=("LOW", "HIGH"),
-                        help="range of cells and memories over the core, in percent")
+    # the routed target is 58%; the clock tree and repair add 15 to 20% of the cell area after placement
+    parser.add_argument("--utilization", nargs=2, type=float, default=(50.0, 58.0), metavar=("LOW", "HIGH"),
+                        help="range of placed cells and memories over the core, in percent")
     parser.add_argument("--balance", type=int, default=3, help="largest difference between core chain lengths")
     args = parser.parse_args()
 

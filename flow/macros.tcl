@@ -12,6 +12,7 @@ set row_height 3.78
 
 set ::macro_halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
+# channels and gaps, in whole rows and sites
 set bank_channel [expr {32 * $row_height}]
 set pair_gap [expr {3 * $row_height}]
 set setpoint_channel [expr {29 * $row_height}]
