@@ -114,6 +114,16 @@ but its own next stage. ``scan_en`` drives a tree of 1,955 buffers in four
 levels, at most eight loads a net. The floorplan check traces every chain in
 the placed DEF.
 
+The floorplan check (flow/check_floorplan.py) was run once on a copy of the
+placed DEF with bank 3 turned by 90 degrees, and failed as it should:
+
+::
+
+    FAIL: u_field_table.u_table_bank\[3\].u_sram.u_macro is turned E; memories stand only in N, S, FN or FS
+    FAIL: u_field_table.u_table_bank\[3\].u_sram.u_macro has no hard blockage over its 5.0 um keep-out
+    FAIL: 325 cells in all lie within memory keep-outs
+    FLOORPLAN CHECK FAIL: 8 faults
+
 Not checked
 -----------
 
