@@ -150,7 +150,7 @@ apart, centred on the block, below the set-point store.
      - out
      - 17
 
-The west pins stand 5.04 um apart in the lowest 340 um of the edge, because
+The west pins stand 4.62 um apart on Metal3 in the lowest 306 um of the edge, because
 the field-table macros stand against the rest of it. In functional mode
 ``scan_en`` and ``test_mode`` are tied to 0 and ``scan_in`` may be left at 0.
 Chains 0 to 15 shift on ``clk`` and chain 16 on ``ring_clk``.

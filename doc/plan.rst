@@ -4,9 +4,12 @@ Plan
 The coil commutation engine is one flat block, ``commutation_engine``, in IHP
 SG13G2 at 125 MHz. It contains 24 SRAM macros (sixteen field-table banks, four
 set-point buffers and four record buffers) and about 100,000 standard cells.
-The block is built with 16 coil lanes (LANES = 16). LANES can also be 8, and
-the choice is made from the cell counts of the first synthesis, which are kept
-in the runs record (runs/). Everything visible at the ports and in the
+The block is built with 8 coil lanes (LANES = 8). The RTL also builds with 16.
+The first synthesis gave 150,811 cells at 16 lanes and 83,646 at 8 (the lane
+products dominate, about 8,400 cells a lane), so 8 lanes come nearest to
+100,000 cells as placed. The synthesis script keeps every register for the
+sign-off's RTL comparison, which gives 166,561 and 91,184 cells; with scan, ties and repair the placed design holds
+about 111,000 (runs, record place-02). Everything visible at the ports and in the
 registers is specified in Interface, and this document specifies how it is
 built.
 
@@ -489,23 +492,28 @@ Outline
      - 3.002 mm2
    * - 4 macros of 784.48 x 64.36 um
      - 0.202 mm2
-   * - standard cells as placed (estimate)
-     - about 1.8 mm2
-   * - after the clock tree and repair, +15 to 20%
-     - 2.07 to 2.16 mm2
+   * - standard cells, synthesized at 8 lanes
+     - 1.416 mm2
+   * - scan flip-flops in place of plain ones (13,673 x 3.84 x 3.78 um)
+     - 0.198 mm2
+   * - clock tree and repair, about +20%
+     - 0.32 mm2
    * - total
-     - 5.27 to 5.36 mm2
+     - 5.15 mm2
 
-At the specification's 58% utilization the core is 9.09 to 9.25 mm2. At 1.6:1
-that gives 3.84 x 2.40 mm (9.22 mm2). Utilization is the routed design's
-standard-cell area, without fill, decap and tap cells, plus the macro area,
-over the core area. The outline is set at RTL freeze from the first routed
-pass, and until then this figure stands.
+At the specification's 58% utilization the core is 8.88 mm2. At 1.6:1 that
+gives 3768.00 x 2354.94 um (7,850 sites by 623 rows), inside a die of
+3788.16 x 2377.62 um (9.007 mm2) that leaves 10 um for the pins. The plan's
+first estimate, 3.84 x 2.40 mm, assumed 1.8 mm2 of cells at 16 lanes.
+Utilization is the routed design's standard-cell area, without fill, decap
+and tap cells, plus the macro area, over the core area. The placed design
+stands at 56.1% and 57.9% after the first clock tree (runs, record place-02).
+The outline is confirmed from the first routed pass.
 
 Floorplan
 ---------
 
-The core is 3.84 x 2.40 mm, long edge horizontal. Macros are placed in R0, MX,
+The core is 3768.00 x 2354.94 um, long edge horizontal. Macros are placed in R0, MX,
 MY or R180 only, each with a halo for the grid straps that reach it. A macro
 in R0 has its pins on its south edge, so the upper macro of a facing pair is
 in R0 and the lower one in MX.
@@ -517,7 +525,7 @@ in R0 and the lower one in MX.
      - contents
    * - west bank group
      - banks 0 to 7 against the west core edge, from the north edge down, as
-       four facing pairs (0 and 1, 2 and 3, and so on) with 100 to 120 um
+       four facing pairs (0 and 1, 2 and 3, and so on) with 121 um
        channels that open toward the centre, read registers in the channels
    * - east bank group
      - banks 8 to 15 in the same way against the east edge
@@ -534,8 +542,10 @@ in R0 and the lower one in MX.
    * - south-west
      - mover port, ring node and register bank, below the west group
 
-Four pairs with their channels take about 2.0 mm of the 2.40 mm height, which
-leaves about 400 um below each group. The first rotation stage sits at the
+Four pairs with their channels take about 2.05 mm of the 2.35 mm height, which
+leaves 306 um below each group. The channels were widened from 110 to 121 um,
+the top of the planned range, after the first global route (runs, record
+place-02). The first rotation stage sits at the
 open end of its group's channels. The macros block Metal1 to Metal4, and Metal5
 runs horizontally, so no signal crosses a macro row in the vertical direction.
 The record and store channels are therefore entered and left at their outer
