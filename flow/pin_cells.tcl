@@ -1,5 +1,5 @@
-# buffers that placement and repair put between a memory pin and its registers join
-# that memory's fence, or legalization would push them out of the channel
+# buffers and ties that placement and repair put between a memory pin and its registers
+# join that memory's fence, or legalization would push them out of the channel
 set block [ord::get_db_block]
 set adopted 0
 foreach macro [$block getInsts] {
@@ -16,6 +16,20 @@ foreach macro [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0
         && [llength [$net getITerms]] <= 4} {
       lappend nets $net
+    }
+  }
+
+  # ties that repair split off a tied memory pin
+  foreach net $nets {
+    if {[llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+        $group addInst $inst
+        incr adopted
+      }
     }
   }
   for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
@@ -39,4 +53,4 @@ foreach macro [$block getInsts] {
     set nets $next
   }
 }
-utl::info FLW 952 "$adopted buffers joined the memory pin fences"
+utl::info FLW 952 "$adopted buffers and ties joined the memory pin fences"

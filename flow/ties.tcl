@@ -1,7 +1,8 @@
 # the floorplan gives every tied pin a tie cell of its own, over 14,000 of them for the
 # reset pins of registers without a reset; neighbours share one here, at most 8 a cell
-# the tied pins of a memory keep their ties in its pin fence, so that these nets stay
-# out of the channel mouths
+# a memory's tied pins get one tie each, in its pin fence: the placement repair splits
+# a shared tie on a memory edge into one a pin anyway, and the new ties, outside the
+# fence, were pushed out through the channel mouths and wired back in
 set block [ord::get_db_block]
 set before 0
 set after 0
@@ -53,7 +54,8 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     if {$owner ne ""} {
       set fence [$block findGroup "pins_[regsub -all {[^A-Za-z0-9]+} $owner _]"]
     }
-    foreach group [cluster_loads $owned 8] {
+    set size [expr {$owner eq "" ? 8 : 1}]
+    foreach group [cluster_loads $owned $size] {
       set name "${master}_shared_$index"
       set tie [odb::dbInst_create $block $tie_master $name]
       if {$fence ne "NULL"} {
