@@ -66,10 +66,17 @@ export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # clock tree
+# the kit's fanout limit of 8 binds the leaves too; the flags replace the stock
+# variables, so the cluster size is repeated there
+# no buffer distance is given: at 150 um the router's tree builder strung repeaters
+# across the die behind each clock gate, 35 to 52 levels deep with 4.4 ns of latency
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# delay of a memory's own clock buffer and its wire, from the first tree
+export MEMORY_TAP_DELAY = 0.2
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -24,7 +24,7 @@ $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MEMORY_LIBS) \
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pin_registers.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
-CTS_INPUTS = flow/post_cts.tcl constraints/func.sdc
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS =
 FINAL_INPUTS =
 
@@ -50,6 +50,11 @@ $(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place))
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),do-cts))
 $(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),do-route))
 $(eval $(call flow_stage,final,route,$(FINAL_INPUTS),do-final))
+
+# global route alone, with its timing repair, to judge a tree before detailed routing
+.PHONY: global-route
+global-route: cts
+	$(ORFS) do-5_1_grt
 
 .PHONY: check-floorplan
 check-floorplan: place
