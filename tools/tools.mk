@@ -123,3 +123,52 @@ $(PLACED_NETLIST): $(STAMPS)/placed-netlist.sha256
 	$(LAYPNR) -no_init -no_splash -threads 4 -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
 	@mv $@.tmp $@
+
+# simulation
+POPPY ?= poppy
+SIM_THREADS := 4
+SIM = timeout 600 $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -DFUNCTIONAL
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_SIM_MODELS = $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# $(1) log, $(2) start of the bench's summary lines, $(3) its passing line
+# only exit 0 with the passing line passes, so a run cut short fails
+define sim_verdict
+	status=$$?; \
+	grep -E '^(ERROR|$(2)|$(3))' $(1) | head -40; \
+	grep -qE '^$(2)' $(1) || tail -20 $(1); \
+	echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	[ $$status -eq 0 ] && grep -qx '$(3)' $(1)
+endef
+
+# four states from power-up through both resets, on the RTL
+XCHECK_DIR := build/xcheck
+XCHECK_RTL ?= $(RTL)
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@rm -f $(XCHECK_DIR)/xcheck.log
+	@start=$$(date +%s); \
+	$(SIM) --top xcheck_tb --timescale 1ns/1ps $(XCHECK_RTL) $(SRAM_SIM_MODELS) tb/clock_gate_cell.v tb/xcheck_tb.sv \
+	  > $(XCHECK_DIR)/xcheck.log 2>&1; \
+	$(call sim_verdict,$(XCHECK_DIR)/xcheck.log,xcheck:,XCHECK PASS)
+
+# scan shift through every chain of the stitched netlist, with the kit's cell models and no timing
+SCAN_DIR := build/scan_flush
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS := 17
+
+.PHONY: scan-flush
+scan-flush: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_flush.log
+	$(PYTHON) tb/scan_chains.py --netlist $(SCAN_NETLIST) --top $(TOP) --chains $(SCAN_CHAINS) \
+	  --models $(CELL_MODELS)/sg13g2_stdcell.v $(filter-out %behavioral_bm_bist.v,$(SRAM_SIM_MODELS)) \
+	  --output $(SCAN_DIR)/scan_chains.svh
+	@start=$$(date +%s); \
+	$(SIM) --top scan_flush_tb -nospecify -I$(SCAN_DIR) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	  $(SRAM_SIM_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv > $(SCAN_DIR)/scan_flush.log 2>&1; \
+	$(call sim_verdict,$(SCAN_DIR)/scan_flush.log,scan_flush:,SCAN FLUSH PASS)
