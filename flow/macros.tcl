@@ -120,4 +120,13 @@ create_blockage -region [list $corridor_left $south_row $corridor_right \
 create_blockage -region [list [expr {$record_left + $bank_width + $::macro_halo}] $lower_row \
   [expr {$record_right - $::macro_halo}] $core_top] -soft
 
+# the passages between the store and the lowest pairs stay free of logic up to the
+# top of those pairs, since their local wiring took the vertical tracks that the
+# mover port's wires north and the store's own wires need
+set passage_top [expr {$::west_group_bottom + 2 * $bank_height + $bank_channel}]
+create_blockage -region [list [expr {$core_left + $bank_width + $::macro_halo}] $south_row \
+  [expr {$left_column - $::macro_halo}] $passage_top] -soft
+create_blockage -region [list [expr {$right_column + $bank_width + $::macro_halo}] $south_row \
+  [expr {$east_left - $::macro_halo}] $passage_top] -soft
+
 source [file join $::env(FLOW_DIR) pin_registers.tcl]
