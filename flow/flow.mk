@@ -49,7 +49,7 @@ $(eval $(call flow_stage,floorplan,-,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan
 $(eval $(call flow_stage,place,floorplan,$(PLACE_INPUTS),do-place))
 $(eval $(call flow_stage,cts,place,$(CTS_INPUTS),do-cts))
 $(eval $(call flow_stage,route,cts,$(ROUTE_INPUTS),do-route))
-$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),do-final))
+$(eval $(call flow_stage,final,route,$(FINAL_INPUTS),do-final do-gds))
 
 # global route alone, with its timing repair, to judge a tree before detailed routing
 .PHONY: global-route

@@ -2,13 +2,19 @@ Runs
 ====
 
 Each row is one run of the flow on the full design (8 lanes, 91,184 synthesized
-cells, 24 memories). Slack is setup at the slow corner (1.08 V, 125 C) with
-ideal clocks and wire estimates from placement, hold at the same corner before
-any hold repair. Overflow is the router's global route of the placed design
-(tracks over capacity summed over all gcell edges, and the share of the die
-above what detailed routing can fill). Cell area leaves out the memories.
-Memory timing rests on the kit's Liberty models, so every slack here is an
-estimate.
+cells, 24 memories). Slack is setup at the slow corner (1.08 V, 125 C), with
+ideal clocks and wire estimates from placement up to the placement rows, with
+the built tree after it, at the global routes on their parasitics, and on
+extracted parasitics once routed. Hold is at the same corner, before any hold
+repair for placement rows and after it for the others (the routed row covers
+both corners). Overflow is the router's global route (tracks over capacity
+summed over all gcell edges, and the share of the die above what detailed
+routing can fill), of the placed design for placement rows and after the tree
+and its repair for the others. DRC is the detailed router's violation count.
+Cell area leaves out the memories and fill cells. The last two counts are the
+extended-life room: nets above 0.8 ns of transition, and hold endpoints within
+20 ps of their limit at either corner. Memory timing rests on the kit's Liberty
+models, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +28,8 @@ estimate.
      - DRC
      - cell area (mm2)
      - cells
+     - nets over 0.8 ns
+     - hold within 20 ps
      - record
    * - place-01a
      - placement
@@ -32,6 +40,8 @@ estimate.
      - not run
      - 1.869
      - 123,428
+     - not measured
+     - not measured
      - `place-01 <place-01.rst>`__
    * - place-01b
      - placement
@@ -42,6 +52,8 @@ estimate.
      - not run
      - 1.840
      - 119,648
+     - not measured
+     - not measured
      - `place-01 <place-01.rst>`__
    * - place-02a
      - placement
@@ -52,6 +64,8 @@ estimate.
      - not run
      - 1.772
      - 110,928
+     - not measured
+     - not measured
      - `place-02 <place-02.rst>`__
    * - place-02b
      - placement
@@ -62,6 +76,8 @@ estimate.
      - not run
      - 1.780
      - not recorded
+     - not measured
+     - not measured
      - `place-02 <place-02.rst>`__
    * - place-02c
      - placement
@@ -70,6 +86,8 @@ estimate.
      - not timed
      - 67,467 (4.3%)
      - not run
+     - not measured
+     - not measured
      - not measured
      - not measured
      - `place-02 <place-02.rst>`__ (failed, reverted)
@@ -82,6 +100,8 @@ estimate.
      - not run
      - 1.771
      - 110,835
+     - not measured
+     - not measured
      - `place-02 <place-02.rst>`__
    * - cts-01
      - clock tree
@@ -92,11 +112,74 @@ estimate.
      - not run
      - 1.930
      - not recorded
+     - not measured
+     - not measured
      - `place-02 <place-02.rst>`__
+   * - place-03a
+     - placement
+     - +0.57
+     - 0
+     - -0.69
+     - 867 (0.0%)
+     - not run
+     - 1.772
+     - 110,823
+     - not measured
+     - not measured
+     - `place-03 <place-03.rst>`__
+   * - cts-02h
+     - clock tree
+     - +0.80
+     - 0
+     - +0.10
+     - 53,822 (3.7%), failed
+     - not run
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - `cts-02 <cts-02.rst>`__
+   * - grt-02
+     - global route
+     - +0.63
+     - 0
+     - +0.07
+     - 10,861 (0.5%)
+     - not run
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - `place-03 <place-03.rst>`__
+   * - grt-03
+     - global route
+     - +0.18
+     - 0
+     - +0.10
+     - 10,421 (0.5%)
+     - not run
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - `place-03 <place-03.rst>`__ (reverted)
+   * - route-01
+     - routed
+     - +0.39
+     - 0
+     - +0.08
+     - 4,028 (0.1%)
+     - 0
+     - 1.856
+     - 116,572
+     - 319
+     - 0
+     - `route-01 <route-01.rst>`__
 
-The placed layout of place-02d, drawn by ``make layout-images`` (flow/images.tcl
-in OpenROAD's viewer), and its congestion map (flow/congestion_map.py, yellow
-for one track over to red for ten and more, memories in grey):
+The placed layout of place-03a, drawn by ``make layout-images`` (flow/images.tcl
+in OpenROAD's viewer), and its congestion map at placement
+(flow/congestion_map.py, yellow for one track over to red for ten and more,
+memories in grey):
 
 .. image:: placed_layout.png
 
