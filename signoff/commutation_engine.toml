@@ -58,3 +58,11 @@ reason = "held while the request is up, and used by the core only after the sync
 scheme = "qualified"
 from = ["u_register_bank.ack_rdata", "u_register_bank.ack_error"]
 reason = "held while the acknowledge is up, and taken by the ring node only after the synchronized acknowledge"
+
+[[timing.macro_pin]]
+name = [
+  "u_field_table.u_table_bank*.u_sram.u_macro/A_DOUT*",
+  "u_setpoint_store.u_setpoint_buffer*.u_sram.u_macro/A_DOUT*",
+  "u_record_buffer.u_record_buffer*.u_sram.u_macro/A_DOUT*",
+]
+reason = "the kit's memory Liberty gives the A_DOUT load limit as 6.4e-14 in a library whose unit is the picofarad, a limit that no load meets; the flow reads run-time copies with 0.064 pF, and each output drives its read register at the pins"
