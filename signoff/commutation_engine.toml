@@ -1,5 +1,7 @@
 include = "signoff/commutation_engine.limits.toml"
 design = "design.json"
+# a flat block of about 115,000 cells and 9 mm2 of die
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/commutation_engine/base/1_2_yosys.v"
@@ -66,3 +68,7 @@ name = [
   "u_record_buffer.u_record_buffer*.u_sram.u_macro/A_DOUT*",
 ]
 reason = "the kit's memory Liberty gives the A_DOUT load limit as 6.4e-14 in a library whose unit is the picofarad, a limit that no load meets; the flow reads run-time copies with 0.064 pF, and each output drives its read register at the pins"
+
+# the kit's extra rules are left out above 10,000 cells, as at a release
+[decks]
+extra_rules = false
