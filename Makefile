@@ -112,6 +112,7 @@ ci:
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth final
+	$(MAKE) --no-print-directory xcheck scan-flush SCAN_NETLIST=$(FINAL_NETLIST) check-floorplan eqcheck-flow
 	signoff run $(CONFIG)
 
 .PHONY: clean
