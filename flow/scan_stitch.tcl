@@ -252,7 +252,8 @@ while {[llength $loads] > 8} {
   foreach group [cluster_loads $loads 8] {
     set name "scan_enable_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    # a net named as its driver's instance loses its parasitics in extraction
+    set net [odb::dbNet_create $block "${name}_net"]
     set x 0
     set y 0
     foreach load $group {

@@ -61,7 +61,7 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       if {$fence ne "NULL"} {
         $fence addInst $tie
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_net"]
       [$tie findITerm $pin] connect $net
       set x 0
       set y 0
