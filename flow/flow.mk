@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(F
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pin_registers.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
-ROUTE_INPUTS =
+ROUTE_INPUTS = flow/post_global_route.tcl
 FINAL_INPUTS =
 
 # a stage runs when its stamp differs from the saved one, and starts from the

@@ -1,4 +1,4 @@
-# buffers and ties that placement and repair put between a memory pin and its registers
+# buffers, delay cells and ties that repair puts between a memory pin and its registers
 # join that memory's fence, or legalization would push them out of the channel
 set block [ord::get_db_block]
 set adopted 0
@@ -38,7 +38,7 @@ foreach macro [$block getInsts] {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {$inst eq $macro || [$inst getGroup] ne "NULL"
-            || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
           continue
         }
         $group addInst $inst

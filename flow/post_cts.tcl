@@ -1,13 +1,65 @@
 # port budgets count from the built tree, so the constraints are read again first
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# leaf clock buffers of the registers at the memory pins join their fence, beside
+# their registers; the tree builder places them outside the fences, and their nets
+# then ran in through the channel mouths
+set block [ord::get_db_block]
+set adopted 0
+foreach group [$block getGroups] {
+  if {![string match pins_* [$group getName]]} {
+    continue
+  }
+  set drivers {}
+  foreach inst [$group getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] $iterm
+      }
+    }
+  }
+  dict for {name output} $drivers {
+    set driver [$output getInst]
+    if {[$driver getGroup] ne "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set sinks 0
+    set outside 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      if {[[$iterm getInst] getGroup] ne $group} {
+        set outside 1
+        break
+      }
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {$outside || $sinks == 0} {
+      continue
+    }
+    $group addInst $driver
+    $driver setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    incr adopted
+  }
+}
+utl::info FLW 985 "$adopted leaf clock buffers moved into the memory pin fences"
 estimate_parasitics -placement
 
 # memory clocks from a higher level of the tree
 # each memory takes its clock through a buffer of its own from the trunk cell whose
 # output leads the registers at its pins by the planned margin; the builder ignores
 # pin latencies, so this is done by hand
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memory_lead 0.7
 set tap_delay $::env(MEMORY_TAP_DELAY)
@@ -149,5 +201,6 @@ dict for {name tap_entry} $taps {
 }
 
 repair_timing_helper
+source [file join $::env(FLOW_DIR) pin_cells.tcl]
 detailed_placement
 check_placement

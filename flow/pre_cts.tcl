@@ -16,13 +16,3 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 972 "[llength $::memory_clock_pins] memory clock pins held out of the tree"
 
-# from the tree on, the pin fences take other cells as well, so that leaf clock, hold
-# and repair buffers stand beside the registers they serve; with the fences exclusive
-# every leaf buffer of a fenced register was pushed out and its net ran in through
-# the channel mouth, while global placement has already kept the logic out
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region ne "NULL" && [string match pins_* [$group getName]]} {
-    $region setRegionType INCLUSIVE
-  }
-}

@@ -176,7 +176,44 @@ models, so every slack here is an estimate.
      - 0
      - `route-01 <route-01.rst>`__
 
-The placed layout of place-03a, drawn by ``make layout-images`` (flow/images.tcl
+   * - route-02 (run07)
+     - global route, failed
+     - -0.38 after the tree
+     - not reached
+     - +0.10 after the tree
+     - 14,323 (0.9%), GRT-0232
+     - not run
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - `route-02 <route-02.rst>`__ (dropped)
+   * - route-02 (run08)
+     - global route, stopped
+     - -0.29
+     - -16.56
+     - -0.27
+     - 1,354 (0.0%)
+     - not run
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - `route-02 <route-02.rst>`__ (dropped)
+   * - route-02
+     - routed
+     - +0.07
+     - 0
+     - +0.01
+     - 1,354 (0.0%)
+     - 0
+     - 1.949
+     - 120,334
+     - 163
+     - 2
+     - `route-02 <route-02.rst>`__
+
+The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement
 (flow/congestion_map.py, yellow for one track over to red for ten and more,
 memories in grey):

@@ -69,6 +69,13 @@ and 0.1 ns for hold.
      - 0.52 to 1.10, 19 of 24 within 0.6 to 0.8
      - up to 0.07
      - 1,774
+   * - route-02
+     - leaf buffers moved into the pin fences first
+     - 2.45 to 2.65
+     - 17 to 21
+     - -0.07 to 2.26, 12 of 24 within 0.6 to 0.8
+     - up to 0.11
+     - 2,818
 
 In cts-02a the memory buffer stood at its tap and drove a wire that ran round a
 memory (0.15 pF on 99 um for record buffer 1), which gave up to 0.53 ns of
@@ -84,3 +91,13 @@ them. A third pick that kept only improvements made the spread worse, because
 each tap loads the trunk that the other memories and the leaves share. The
 skew figure of ``report_clock_skew`` includes the memories' planned lead and is
 not a measure of the register tree.
+
+In route-02 the leaf clock buffers of the registers at the memory pins are
+moved into their fences before the taps are picked (route-02 has the reasons).
+The register tree is the same (0.20 ns of skew by the builder, registers
+0.46 ns apart by the timer), but the leads spread again: bank 5 at -0.07 ns,
+banks 6 and 7 at 2.10 and 2.26 ns, record buffer 1 at 1.20 ns. The likely
+cause, not yet checked, is that near these memories the ungated trunk offers no
+uninverted cell at the wanted time within reach, since a memory clock may not
+be taken from behind a clock gate. A delay chain of the memory's own after an
+early tap would remove that dependence.
