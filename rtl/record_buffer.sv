@@ -14,8 +14,10 @@ module record_buffer (
 );
 
   logic [3:0][63:0] read_data;
+  logic [3:0][63:0] read_data_q;
   logic             half_address;
   logic             half_memory;
+  logic             half_word;
 
   // buffers 0 and 1 hold one half, 2 and 3 the other
   for (genvar k = 0; k < 4; k++) begin : u_record_buffer
@@ -41,11 +43,15 @@ module record_buffer (
   always_ff @(posedge walk_clk) begin
     half_address <= read_half;
     half_memory <= half_address;
+    half_word <= half_memory;
   end
 
-  // the 64x64 read leaves time for the half select before the register
+  // read registers at the pins of each macro; a select in front of them
+  // overloaded the outputs of the far half
   always_ff @(posedge walk_clk) begin
-    record_word <= half_memory ? {read_data[3], read_data[2]} : {read_data[1], read_data[0]};
+    read_data_q <= read_data;
   end
+
+  assign record_word = half_word ? {read_data_q[3], read_data_q[2]} : {read_data_q[1], read_data_q[0]};
 
 endmodule
