@@ -214,9 +214,9 @@ models, so every slack here is an estimate.
      - `route-02 <route-02.rst>`__
 
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
-in OpenROAD's viewer), and its congestion map at placement
-(flow/congestion_map.py, yellow for one track over to red for ten and more,
-memories in grey):
+in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
+yellow for one track over to red for ten and more, memories in grey), where 68
+tracks are over on 63 gcell edges:
 
 .. image:: placed_layout.png
 
