@@ -54,9 +54,9 @@ Changes, each judged at global route:
 - The first global route after a clock tree (cts-02h) overflowed again, by
   53,822 tracks. All 1,932 leaf clock buffers of the fenced registers stood
   outside their fences, since the fences were exclusive, so every leaf net ran
-  in through a mouth. From the clock tree on, the fences are inclusive
-  (flow/pre_cts.tcl): global placement has kept the logic out by then, and
-  leaf, hold and repair buffers stay beside their registers (grt-02).
+  in through a mouth. Making the fences inclusive from the tree on (grt-02)
+  lowered the overflow, but through a different tree: no buffer entered a
+  fence. route-02 moves the leaf buffers into the fences by name instead.
 - The remaining overflow sat in the passages between the store and the lowest
   pairs, 2,626 tracks in the 200 um bin at (800, 400) um, mostly on Metal2,
   where logic of the scheduler took the vertical tracks that the mover port's
@@ -112,8 +112,10 @@ Changes, each judged at global route:
      - 11.50
 
 Placed timing of place-03a is that of place-02d (setup +0.57 ns, hold -0.69 ns
-before repair at the slow corner), with 110,823 cells and 1.772 mm2. grt-04
-went on to detailed routing (route-01). Its remaining overflow lies in the
+before repair at the slow corner), with 110,823 cells and 1.772 mm2. With the
+passages free, the placed design overflows by 68 tracks. grt-04 went on to
+detailed routing (route-01), and route-02 brought the overflow after the tree
+to 1,354 tracks. Its remaining overflow lies in the
 store's central corridor (x = 1800 um, y below 400 um) and along the east and
 west edges below the bank groups, where the scan_en tree, leaf clock nets and
 the write data of banks 14 and 15 meet. The scan chains and the scan_en tree
