@@ -96,7 +96,9 @@ module commutation_engine_tb;
   // edge counts and reset edges
   longint cycle = 0;
   longint ring_cycle = 0;
-  bit edge_rst_n = 1'b0;
+
+  // rst_n is low from time 0, so the first edge is counted as the edge that sees it fall
+  bit edge_rst_n = 1'b1;
   longint reset_fall_edge = 0;
   longint reset_rise_edge = -1;
   int core_epoch = 0;
