@@ -466,12 +466,14 @@ Resets
      - the ring node and its packet
      - every core register, a request that the core has caught
 
-The core reset is synchronized to ``clk`` in both directions. Two cycles after
-``rst_n`` falls, every SRAM enable is held low, and one cycle later the rest of
-the core enters reset, so that no SRAM sees a pin change between clock edges.
-From then until 3 cycles after ``rst_n`` rises, ``mover_ready`` and
-``setpoint_valid`` are 0. A beat transferred in the two cycles after ``rst_n``
-falls is lost with the reset. After the core reset the mover port discards
+The core reset is synchronized to ``clk`` in both directions, so that no SRAM
+sees a pin change between clock edges. Counting rising edges of ``clk``, with
+edge 1 the first at which ``rst_n`` is seen low (at power-up, the first edge),
+every SRAM enable is held low after edge 2, and the rest of the core is in
+reset after edge 3. ``mover_ready`` and ``setpoint_valid`` are 0 at edge 4 and
+at every later edge up to and including the third edge at which ``rst_n`` is
+seen high. Before edge 4 they are undefined, and a beat transferred at edges 1
+to 3 is lost with the reset. After the core reset the mover port discards
 every beat up to and including the first ``mover_last``, since it cannot know
 whether a packet was open; it does not count them. A marker packet is the
 usual way to end that discard.
