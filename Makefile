@@ -90,7 +90,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench test xcheck synth place route final scan-flush early check-floorplan eqcheck-flow
+CI_STEPS := rtl-lint bench test xcheck synth place route final check-route scan-flush early check-floorplan eqcheck-flow
 
 .PHONY: eqcheck-flow ci
 eqcheck-flow:

@@ -61,6 +61,10 @@ check-floorplan: place
 	$(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
 
 # pictures come from OpenROAD's viewer, which reads the layout as DEF
+.PHONY: check-route
+check-route: final
+	$(FLOW_PYTHON) flow/check_route.py --logs $(FLOW_WORK)/logs/ihp-sg13g2/commutation_engine/base
+
 .PHONY: layout-images
 layout-images: congestion
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
