@@ -213,6 +213,33 @@ models, so every slack here is an estimate.
      - 2
      - `route-02 <route-02.rst>`__
 
+   * - signoff-01
+     - whole sign-off run, commit e5c656e
+     - +0.414 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - not run
+     - 0
+     - 1.856
+     - not recorded
+     - not measured
+     - not measured
+     - `signoff-01 <signoff-01.rst>`__
+
+   * - route-03
+     - routed in a clean clone by CI, commit babacf1 (record buffer with read
+       registers at the pins)
+     - +0.718
+     - 0
+     - +0.036
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - CI log: 12 passed, 0 failed in 963 s
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68
