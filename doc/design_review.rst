@@ -47,14 +47,17 @@ their decisions are now in Interface. Testbench runs are named by their
      - high
      - Both store rows face one channel that holds the read and write
        registers at the pins.
-     - first placement
+     - runs place-01 and place-02: the read registers are fenced into the
+       channel in front of their macro
    * - 5
      - With s = 4i + j an 8-lane tile fills half of every 64-bit word, and
        with the byte masks tied high the next tile of the beat overwrites it.
      - medium
      - s = i + 4j, and the 8-lane walk takes the lower and upper half of each
-       block in turn, so each tile writes whole words of two buffers.
-     - tests/tb_lanes8.sh
+       block in turn. The store holds the lower half's set points and writes
+       the whole block with the upper half.
+     - every testbench run at 8 lanes, and tests/tb_lanes.sh 16, which checks
+       the same frames at 16 lanes
    * - 6
      - Enable is cleared during a walk and a table load follows while the walk
        still reads every bank, or enable is set during a load and a walk
@@ -86,7 +89,8 @@ their decisions are now in Interface. Testbench runs are named by their
      - high
      - ``test_mode`` bypasses the synchronizers, and A_MEN is held low while
        ``scan_en`` is 1.
-     - scan shift simulation of the stitched netlist of the first placement
+     - ``make scan-flush``: all 17 chains flushed on the placed and the routed
+       netlist with every A_MEN low throughout
    * - 10
      - About 3,000 gather nets sit between 0.8 and 1.2 ns of transition, and
        SRAM input hold closes within a few picoseconds. The extended-life ECO
@@ -94,7 +98,8 @@ their decisions are now in Interface. Testbench runs are named by their
      - high
      - The base repair margins keep both counts well under 3% of the
        instances, and every base run records them.
-     - first routed pass
+     - run route-02: 163 nets above 0.8 ns and 2 hold endpoints within
+       20 ps, against about 3,600 instances allowed
    * - 11
      - SRAM hold was taken from the 8 ps clock-slew row and is about 0.2 to
        0.3 ns short at the real slews. The read budget left out the register
@@ -103,14 +108,15 @@ their decisions are now in Interface. Testbench runs are named by their
      - Budgets from the 0.2 to 0.35 ns rows. The macro clock pins are taken
        0.6 to 0.8 ns early from a higher level of the tree with at most
        0.2 ns of slew, and the remaining delay cells are counted.
-     - first clock tree
+     - runs cts-02 and route-02: 12 of 24 macros within 0.6 to 0.8 ns, slew
+       under 0.11 ns, 3,969 hold buffers; the other twelve are open
    * - 12
      - The core was sized from the cell area before the clock tree, which
        gives about 61% once the tree and repair add 15 to 20%.
      - medium
      - Utilization is measured on the routed design, and the outline is set
        at RTL freeze from the first routed pass.
-     - first routed pass
+     - run route-01: 57.0% routed
    * - 13
      - An asynchronous core reset lands between clock edges and changes an
        SRAM address or enable while the macro is enabled, which can corrupt
