@@ -508,7 +508,13 @@ first estimate, 3.84 x 2.40 mm, assumed 1.8 mm2 of cells at 16 lanes.
 Utilization is the routed design's standard-cell area, without fill, decap
 and tap cells, plus the macro area, over the core area. The placed design
 stands at 56.1% and 57.9% after the first clock tree (runs, record place-02).
-The outline is confirmed from the first routed pass.
+The first routed pass (runs, record route-01) gives 1.856 mm2 of standard
+cells and 3.204 mm2 of macros, 5.060 mm2 in all, or 57.0% of the core. At 58%
+the core would be 8.72 mm2, 3736 x 2335 um at 1.6:1, which is 1.7% smaller
+than the present one. The outline is frozen at the present core of
+3768.00 x 2354.94 um (8,873,414 um2) and die of 3788.16 x 2377.62 um
+(9,006,805 um2), because the later passes of the clock tree and repair add
+cells (1.949 mm2 in route-02, 58.1%) and leave no room for a smaller core.
 
 Floorplan
 ---------
