@@ -240,6 +240,19 @@ models, so every slack here is an estimate.
      - not measured
      - CI log: 12 passed, 0 failed in 963 s
 
+   * - signoff-02
+     - whole sign-off run on route-03, commit babacf1
+     - met (sign-off slack 39 of 39)
+     - 0
+     - met
+     - not run
+     - 0
+     - not recorded
+     - not recorded
+     - not measured
+     - not measured
+     - `signoff-02 <signoff-02.rst>`__
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68
