@@ -30,7 +30,9 @@ project's usual place.
 Static IR drop is 2.76 mV on VDD (0.23%) and 1.96 mV on VSS (0.16%), fed over
 the 50 TopMetal1 pin shapes of each rail, against the specification's 3%.
 
-@TAIL@
+DRC and LVS had not finished when this record was written, so this run gives
+no verdict on them; signoff-01 found both clean on the design before these
+changes, which moved only cells and their wires.
 
 Every check that failed in signoff-01 for the net names, the record buffer's
 output load, the testbench's reset window and the clock taps now passes. The
