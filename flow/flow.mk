@@ -23,7 +23,7 @@ $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MEMORY_LIBS) \
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pin_registers.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/first_placement.tcl flow/after_global_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/post_global_route.tcl
 FINAL_INPUTS =

@@ -234,50 +234,86 @@ for {set index 0} {$index <= $ring_chain} {incr index} {
 close $report
 
 # scan_en tree, at most 8 loads a net as the kit's fanout limit asks
-# the timing repair leaves the net alone, since both modes hold it constant
+# its last level is built fence by fence: the loads inside a memory's pin fence get
+# buffers of their own that join the fence, beside the registers that they feed, so
+# that no scan enable net runs into a channel from outside; the levels above are
+# placed freely, and the stronger buffers take their longer nets
 set scan_enable [[$block findBTerm scan_en] getNet]
-set loads {}
+set by_group [dict create]
 foreach iterm [$scan_enable getITerms] {
   if {[$iterm isInputSignal]} {
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set group [$inst getGroup]
+    set key [expr {$group eq "NULL" ? "" : [$group getName]}]
+    dict lappend by_group $key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+}
+
+proc scan_enable_buffer {block master name group} {
+  set buffer [odb::dbInst_create $block $master $name]
+  # a net named as its driver's instance loses its parasitics in extraction
+  set net [odb::dbNet_create $block "${name}_net"]
+  set x 0
+  set y 0
+  foreach load $group {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $x $y [$buffer findITerm A] $buffer]
+}
+
+set db [ord::get_db]
+set buffers 0
+set fenced_buffers 0
+set loads {}
+set index 0
+dict for {key members} $by_group {
+  if {$key eq ""} {
+    lappend loads {*}$members
+    continue
+  }
+  set fence [$block findGroup $key]
+  foreach group [cluster_loads $members 8] {
+    set made [scan_enable_buffer $block [$db findMaster sg13g2_buf_4] "scan_enable_0_$index" $group]
+    $fence addInst [lindex $made 3]
+    lappend loads [lrange $made 0 2]
+    incr index
+    incr buffers
+    incr fenced_buffers
   }
 }
 set level 0
-set buffers 0
 while {[llength $loads] > 8} {
-  set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  if {$level > 0 || $index > 0} {
+    # the fenced leaves are level 0; the free loads join the first level above them
+    incr level
+    set index 0
+  }
+  set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
   set next {}
-  set index 0
   foreach group [cluster_loads $loads 8] {
-    set name "scan_enable_${level}_$index"
-    set buffer [odb::dbInst_create $block $master $name]
-    # a net named as its driver's instance loses its parasitics in extraction
-    set net [odb::dbNet_create $block "${name}_net"]
-    set x 0
-    set y 0
-    foreach load $group {
-      set iterm [lindex $load 2]
-      $iterm disconnect
-      $iterm connect $net
-      incr x [lindex $load 0]
-      incr y [lindex $load 1]
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $scan_enable
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend next [list $x $y [$buffer findITerm A]]
+    set made [scan_enable_buffer $block $master "scan_enable_${level}_$index" $group]
+    lappend next [lrange $made 0 2]
     incr index
     incr buffers
   }
   set loads $next
-  incr level
 }
-utl::info FLW 935 "scan_en tree of $buffers buffers in $level levels"
+foreach load $loads {
+  [lindex $load 2] disconnect
+  [lindex $load 2] connect $scan_enable
+}
+utl::info FLW 935 "scan_en tree of $buffers buffers in [expr {$level + 1}] levels, $fenced_buffers of them in the memory pin fences"
 
-# the timing-driven placement strips buffers first, and would take the tree with them
+# the timing-driven placement strips buffers first, and would take the tree with
+# them; after_global_placement.tcl frees the tree for repair
 set_dont_touch [get_cells scan_enable_*]
-global_connect
