@@ -2,6 +2,7 @@
 # join that memory's fence, or legalization would push them out of the channel
 set block [ord::get_db_block]
 set adopted 0
+set moved {}
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {
     continue
@@ -28,6 +29,7 @@ foreach macro [$block getInsts] {
       set inst [$iterm getInst]
       if {[$inst getGroup] eq "NULL" && [regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
         $group addInst $inst
+        lappend moved $inst
         incr adopted
       }
     }
@@ -42,6 +44,7 @@ foreach macro [$block getInsts] {
           continue
         }
         $group addInst $inst
+        lappend moved $inst
         incr adopted
         foreach other [$inst getITerms] {
           if {$other ne $iterm && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
@@ -52,5 +55,39 @@ foreach macro [$block getInsts] {
     }
     set nets $next
   }
+}
+
+# a new cell stands where repair made it, and repair counts a memory pin at the
+# memory's origin: buffers for pins at the far end of a wide memory were made at its
+# near corner, and their wires ran the memory's width (0.8 mm, 1.4 ns of slew)
+# each adopted cell goes to the middle of the pins that it connects, in its fence
+foreach inst $moved {
+  set x 0
+  set y 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set box [$other getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr pins
+    }
+  }
+  if {$pins == 0} {
+    continue
+  }
+  set region_box [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($x / $pins - $width / 2, [$region_box xMin]), [$region_box xMax] - $width)}]
+  set y [expr {min(max($y / $pins - $height / 2, [$region_box yMin]), [$region_box yMax] - $height)}]
+  $inst setLocation $x $y
 }
 utl::info FLW 952 "$adopted buffers and ties joined the memory pin fences"
