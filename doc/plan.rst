@@ -370,8 +370,8 @@ the setup uncertainty leaves 7.76 ns.
      - 7.55
      - against 7.76
 
-This leaves 0.21 ns before the SRAM clock is moved, and 0.8 to 1.0 ns once it
-arrives 0.6 to 0.8 ns ahead of the read registers. With the planned clock slew
+This leaves 0.21 ns before the SRAM clock is moved, and 1.16 to 1.61 ns once
+it arrives 0.95 to 1.4 ns ahead of the read registers. With the planned clock slew
 of at most 0.2 ns and a register at the pins (under 0.01 pF), the table gives
 6.50 ns, so the budget holds some margin of its own. The DOUT slew at that load
 is about 0.08 ns, which raises the register setup to about 0.36 ns. No logic is
@@ -389,17 +389,32 @@ known. The input constraint tables of the 64x64 macro are the same as those of
 the 512x64.
 
 The clock pins of all 24 macros are therefore driven from a higher level of
-the tree than the registers at their pins, so that they arrive 0.6 to 0.8 ns
-earlier at the slow corner, with at most 0.2 ns of slew. The tree builder
-ignores pin latencies, so this is built by placing the macro clock pins on
-their own branch, not by a latency setting. A register at the pins launches
-0.6 to 0.8 ns after the macro's edge and adds its own clock-to-output of 0.27
-to 0.39 ns (CLK to Q cell_rise, first row, 0.001 to 0.023 pF). Against 1.16 ns
-of hold and 0.04 ns of uncertainty, up to 0.33 ns is left for delay cells at
-the slow corner. The fast corner leaves a similar amount (estimate). The
-macro inputs still have more than 5 ns of setup slack after the earlier
-clock. The first clock tree run records the macro pin arrivals, their
-slews and the delay cells that remain.
+the tree than the registers at their pins, so that they arrive 0.95 to 1.4 ns
+earlier at the slow corner (1.1 ns aimed for), with at most 0.2 ns of slew. A
+register at the pins launches that much after the macro's edge and adds its
+own clock-to-output of 0.27 to 0.39 ns (CLK to Q cell_rise, first row, 0.001
+to 0.023 pF). Against 1.16 ns of hold and 0.04 ns of uncertainty, the lower
+end of the window leaves 0.02 ns, so no delay cell is needed at the slow
+corner. At the fast corner the tree is 0.41 to 0.48 times as long as at the
+slow one (signoff-02, all 24 macros), so the lead is at least 0.39 ns there,
+and with about 0.12 ns of clock-to-output it covers the 0.48 ns of hold and
+0.04 ns of uncertainty. The macro inputs keep more than 4 ns of setup slack
+after the earlier clock.
+
+The first plan asked for 0.6 to 0.8 ns and left up to 0.33 ns to delay cells.
+The routed passes showed that hold repair then put about 2,000 hold cells at
+the macro inputs, some of them as the last stage before a pin, where their slow
+edges broke the macros' own transition limits (signoff-02: 39 inputs at the
+typical corner). The window was raised to take hold at the macro inputs on the
+clock and not on delay cells.
+
+The tree builder ignores pin latencies, so the lead is built by hand. Each
+macro clock pin is taken off the net before the tree is built. Afterwards it
+is driven by a buffer in its pin fence, fed over a long wire from a second
+buffer beside the trunk cell whose arrival gives the lead. The trunk cells
+that are early enough lie near the die's centre, so these wires run up to
+2 mm. The choice is timed again after each pick, since every tap slows the
+trunk that it hangs on, until all 24 macros lie in the window.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -515,6 +530,11 @@ than the present one. The outline is frozen at the present core of
 3768.00 x 2354.94 um (8,873,414 um2) and die of 3788.16 x 2377.62 um
 (9,006,805 um2), because the later passes of the clock tree and repair add
 cells (1.949 mm2 in route-02, 58.1%) and leave no room for a smaller core.
+
+The RTL froze at commit 02e1333, together with the outline. From there an RTL
+change needs a cause from a report, a review finding or a failing test, which
+its commit message and the run record after it name. The extended-life
+revision is proved equivalent to this frozen RTL.
 
 Floorplan
 ---------

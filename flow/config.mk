@@ -58,10 +58,14 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pin_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_placement.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pin_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
+# repair aims 20% under each transition limit: the extracted routes of signoff-02 read
+# up to 0.1 ns more than the flow's estimates on long nets, and the memories' own
+# limits (0.6 ns slow, 0.48 typical, 0.38 fast) bind at corners the flow does not repair
+export SLEW_MARGIN = 20
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
@@ -75,8 +79,6 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# delay of a memory's own clock buffer and its wire, from the first tree
-export MEMORY_TAP_DELAY = 0.2
 
 # routing
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -57,14 +57,20 @@ utl::info FLW 985 "$adopted leaf clock buffers moved into the memory pin fences"
 estimate_parasitics -placement
 
 # memory clocks from a higher level of the tree
-# each memory takes its clock through a buffer of its own from the trunk cell whose
-# output leads the registers at its pins by the planned margin; the builder ignores
-# pin latencies, so this is done by hand
+# each memory takes its clock from the trunk cell whose output leads the registers at
+# its pins by the planned margin, through a buffer beside that cell, which keeps the
+# trunk's load small, and a second one in the pin fence, which keeps the edge at the
+# pin sharp; the builder ignores pin latencies, so this is done by hand
 set dbu [$block getDbUnitsPerMicron]
-set memory_lead 0.7
-set tap_delay $::env(MEMORY_TAP_DELAY)
-set tap_reach 1000.0
+# 1.1 ns at the slow corner (about 0.47 ns at the fast one, where the tree is 0.43
+# times as long): the memories' input hold of up to 1.16 ns (slow) and 0.48 ns
+# (fast), against a register's clock-to-output, then needs no delay cell, and the
+# read path gains the same
+set memory_lead 1.1
+set lead_window {0.95 1.4}
+set tap_reach 2000.0
 set tap_cell sg13g2_buf_16
+set pin_cell sg13g2_buf_16
 
 proc pin_arrival {inst pin} {
   return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
@@ -108,7 +114,7 @@ while {[llength $frontier] > 0} {
         continue
       }
       if {!$parity} {
-        lappend trunk [list $inst $output_net [pin_arrival $inst $output] {*}[centre [$inst getBBox]]]
+        lappend trunk [list $inst $output_net $output {*}[centre [$inst getBBox]]]
       }
       lappend next [list $output_net $parity]
     }
@@ -119,86 +125,129 @@ if {[llength $trunk] == 0} {
   utl::error FLW 981 "clk has no tree to take the memory clocks from"
 }
 
-# nearest trunk cell at about the target, 100 um counted as 20 ps
-proc nearest_tap {trunk target pin_x pin_y reach dbu} {
+# trunk cell nearest to a wanted arrival, 100 um counted as 10 ps, leaving out those tried
+proc pick_tap {trunk target pin_x pin_y reach dbu tried} {
   set best ""
   set best_cost 1e9
   foreach cell $trunk {
-    lassign $cell inst net arrival x y
+    lassign $cell inst net output x y
+    if {[lsearch -exact $tried [$inst getName]] >= 0} {
+      continue
+    }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $reach} {
       continue
     }
-    set cost [expr {abs($arrival - $target) + $distance * 2e-4}]
+    set cost [expr {abs([pin_arrival $inst $output] - $target) + $distance * 1e-4}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best [list {*}$cell $distance]
+      set best [list $inst $net $distance $output]
     }
   }
   return $best
 }
 
-set index 0
+proc move_tap {buffer tap dbu} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [lindex $tap 1]
+  lassign [centre [[lindex $tap 0] getBBox]] x y
+  $buffer setLocation [expr {$x + 5 * $dbu}] $y
+}
+
+# first pick, with 0.3 ns for the two buffers and 0.3 ns a millimetre of wire
 set taps {}
+set index 0
 foreach entry $::memory_clock_pins {
   lassign $entry name net_name
   set memory [$block findInst $name]
   set pin [$memory findITerm A_CLK]
   lassign [centre [$pin getBBox]] pin_x pin_y
-
   set group [$block findGroup "pins_[regsub -all {[^A-Za-z0-9]+} $name _]"]
   set leaf [mean_leaf $block $name]
-  set tap [nearest_tap $trunk [expr {$leaf - $memory_lead - $tap_delay}] $pin_x $pin_y $tap_reach $dbu]
+  set tap ""
+  foreach guess {0.3 0.45 0.6} {
+    set tap [pick_tap $trunk [expr {$leaf - $memory_lead - $guess}] $pin_x $pin_y $tap_reach $dbu {}]
+    if {$tap ne "" && abs([lindex $tap 2] * 3e-4 + 0.3 - $guess) < 0.15} {
+      break
+    }
+  }
   if {$tap eq ""} {
     utl::error FLW 983 "no trunk cell of clk within $tap_reach um of $name"
   }
 
-  # the buffer stands in the pin fence in front of the clock pin, so that its short
-  # output keeps the edge sharp and the long wire is on its input
   $pin connect [lindex $tap 1]
   set step [expr {[$memory getOrient] in {R0 MY} ? -10.0 : 10.0}]
-  set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $step}]]
-  insert_buffer -buffer_cell $tap_cell -load_pins [get_pins "$name/A_CLK"] -location $location \
+  insert_buffer -buffer_cell $pin_cell -load_pins [get_pins "$name/A_CLK"] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $step}]] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
-  set buffer NULL
+  set pin_buffer NULL
   foreach iterm [[$pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
+      set pin_buffer [$iterm getInst]
     }
   }
-  $group addInst $buffer
-  dict set taps $name [list $leaf $buffer $tap $pin_x $pin_y]
+  $group addInst $pin_buffer
+  lassign [centre [[lindex $tap 0] getBBox]] tap_x tap_y
+  insert_buffer -buffer_cell $tap_cell -load_pins [get_pins "[$pin_buffer getName]/A"] \
+    -location [list [expr {$tap_x / double($dbu) + 5}] [expr {$tap_y / double($dbu)}]] \
+    -buffer_name memory_clock_tap_$index -net_name memory_clock_tap_$index
+  set tap_buffer [[[$pin_buffer findITerm A] getNet] getITerms]
+  foreach iterm $tap_buffer {
+    if {[$iterm isOutputSignal]} {
+      set tap_buffer [$iterm getInst]
+    }
+  }
+  dict set taps $name [list $tap_buffer $tap [list [[lindex $tap 0] getName]]]
   incr index
 }
 
-# a second pick with the delay that each memory's buffer and wire were seen to have
-estimate_parasitics -placement
-dict for {name tap_entry} $taps {
-  lassign $tap_entry leaf buffer tap pin_x pin_y
-  set arrival [get_property [get_pins "$name/A_CLK"] arrival_max_rise]
-  if {abs($leaf - $arrival - $memory_lead) < 0.05} {
-    continue
+# later picks with the delay that each branch was seen to have, until every memory
+# lies in the window; the trunk slows where taps are added, so all are timed again
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set outside 0
+  dict for {name entry} $taps {
+    lassign $entry tap_buffer tap tried
+    set leaf [mean_leaf $block $name]
+    set arrival [get_property [get_pins "$name/A_CLK"] arrival_max_rise]
+    set lead [expr {$leaf - $arrival}]
+    if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
+      continue
+    }
+    incr outside
+    set memory [$block findInst $name]
+    lassign [centre [[$memory findITerm A_CLK] getBBox]] pin_x pin_y
+    set branch [expr {$arrival - [pin_arrival [lindex $tap 0] [lindex $tap 3]]}]
+    set better [pick_tap $trunk [expr {$leaf - $memory_lead - $branch}] $pin_x $pin_y $tap_reach $dbu $tried]
+    if {$better eq ""} {
+      continue
+    }
+    move_tap $tap_buffer $better $dbu
+    lappend tried [[lindex $better 0] getName]
+    dict set taps $name [list $tap_buffer $better $tried]
   }
-  set delay [expr {$arrival - [lindex $tap 2]}]
-  set better [nearest_tap $trunk [expr {$leaf - $memory_lead - $delay}] $pin_x $pin_y $tap_reach $dbu]
-  if {$better eq "" || [lindex $better 1] eq [lindex $tap 1]} {
-    continue
+  utl::info FLW 986 "memory clock round $round: $outside memories outside the lead window"
+  if {$outside == 0} {
+    break
   }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [lindex $better 1]
-  dict set taps $name [list $leaf $buffer $better $pin_x $pin_y]
 }
 
 estimate_parasitics -placement
-dict for {name tap_entry} $taps {
-  lassign $tap_entry leaf buffer tap
+set outside 0
+dict for {name entry} $taps {
+  lassign $entry tap_buffer tap
   set leaf [mean_leaf $block $name]
   set clock_pin [get_pins "$name/A_CLK"]
   set arrival [get_property $clock_pin arrival_max_rise]
+  set lead [expr {$leaf - $arrival}]
+  if {$lead < [lindex $lead_window 0] || $lead > [lindex $lead_window 1]} {
+    incr outside
+  }
   utl::info FLW 984 [format "%s clock %.3f ns, %.3f ns ahead of its registers, slew %.3f ns, tap %.0f um away" \
-    $name $arrival [expr {$leaf - $arrival}] [get_property $clock_pin slew_max] [lindex $tap 5]]
+    $name $arrival $lead [get_property $clock_pin slew_max] [lindex $tap 2]]
 }
+utl::info FLW 987 "$outside memories outside the lead window of $lead_window ns"
 
 repair_timing_helper
 source [file join $::env(FLOW_DIR) pin_cells.tcl]
