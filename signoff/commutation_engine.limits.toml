@@ -85,3 +85,9 @@ min = 1.0
 figure = "latency_at_16_lanes_cycles"
 value = "bench_max_latency_cycles * bench_lanes / 16"
 max = 700
+
+# outline frozen at RTL freeze: 58% utilization of the routed design, 1.6:1,
+# die 3788.16 x 2377.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 9010000
