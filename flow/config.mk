@@ -58,7 +58,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pin_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pin_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0.05
@@ -66,7 +66,9 @@ export SETUP_SLACK_MARGIN = 0.05
 # up to 0.1 ns more than the flow's estimates on long nets, and the memories' own
 # limits (0.6 ns slow, 0.48 typical, 0.38 fast) bind at corners the flow does not repair
 export SLEW_MARGIN = 20
-export HOLD_SLACK_MARGIN = 0.1
+# hold repair leaves 0.15 ns: with 0.1 ns, two input-port registers still missed by
+# 0.025 ns at sign-off, whose port budget counts from its own mean clock arrival
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 
 # clock tree

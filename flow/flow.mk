@@ -23,7 +23,7 @@ $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MEMORY_LIBS) \
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pin_registers.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/first_placement.tcl flow/after_global_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 ROUTE_INPUTS = flow/post_global_route.tcl
 FINAL_INPUTS =
@@ -76,3 +76,27 @@ layout-images: congestion
 .PHONY: congestion
 congestion: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion
+
+# figures of the routed run at each corner, for the runs table
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+FIGURE_LIBS_slow := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(filter %_slow_1p08V_125C.lib,$(FLOW_MEMORY_LIBS))
+FIGURE_LIBS_fast := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(filter %_fast_1p32V_m55C.lib,$(FLOW_MEMORY_LIBS))
+FIGURE_DB ?= $(FLOW_RESULTS)/6_final.odb
+FIGURE_SDC ?= $(CURDIR)/constraints/func.sdc
+FIGURE_DIR ?= $(FLOW_REPORTS)
+
+.PHONY: run-figures
+run-figures: $(FLOW_MEMORY_LIBS)
+	@for corner in slow fast; do \
+	  libs="$(FIGURE_LIBS_slow)"; [ $$corner = fast ] && libs="$(FIGURE_LIBS_fast)"; \
+	  RUN_DB=$(FIGURE_DB) RUN_CORNER=$$corner LIBERTY="$$libs" SDC=$(FIGURE_SDC) \
+	    RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules FIGURES=$(FIGURE_DIR)/figures_$$corner.txt \
+	    $(OPENROAD_EXE) -exit -threads 8 flow/run_figures.tcl > $(FIGURE_DIR)/figures_$$corner.log 2>&1 & \
+	done; wait
+	@for corner in slow fast; do \
+	  grep -q '^hold_area_pct' $(FIGURE_DIR)/figures_$$corner.txt 2>/dev/null || \
+	    { echo "run-figures: $$corner corner incomplete, see $(FIGURE_DIR)/figures_$$corner.log"; exit 1; }; \
+	  cat $(FIGURE_DIR)/figures_$$corner.txt; \
+	done
