@@ -370,8 +370,8 @@ the setup uncertainty leaves 7.76 ns.
      - 7.55
      - against 7.76
 
-This leaves 0.21 ns before the SRAM clock is moved, and 1.16 to 1.61 ns once
-it arrives 0.95 to 1.4 ns ahead of the read registers. With the planned clock slew
+This leaves 0.21 ns before the SRAM clock is moved, and 1.26 to 1.66 ns once
+it arrives 1.05 to 1.45 ns ahead of the read registers. With the planned clock slew
 of at most 0.2 ns and a register at the pins (under 0.01 pF), the table gives
 6.50 ns, so the budget holds some margin of its own. The DOUT slew at that load
 is about 0.08 ns, which raises the register setup to about 0.36 ns. No logic is
@@ -389,14 +389,14 @@ known. The input constraint tables of the 64x64 macro are the same as those of
 the 512x64.
 
 The clock pins of all 24 macros are therefore driven from a higher level of
-the tree than the registers at their pins, so that they arrive 0.95 to 1.4 ns
-earlier at the slow corner (1.1 ns aimed for), with at most 0.2 ns of slew. A
+the tree than the registers at their pins, so that they arrive 1.05 to 1.45 ns
+earlier at the slow corner (1.2 ns aimed for), with at most 0.2 ns of slew. A
 register at the pins launches that much after the macro's edge and adds its
 own clock-to-output of 0.27 to 0.39 ns (CLK to Q cell_rise, first row, 0.001
 to 0.023 pF). Against 1.16 ns of hold and 0.04 ns of uncertainty, the lower
-end of the window leaves 0.02 ns, so no delay cell is needed at the slow
-corner. At the fast corner the tree is 0.41 to 0.48 times as long as at the
-slow one (signoff-02, all 24 macros), so the lead is at least 0.39 ns there,
+end of the window leaves 0.12 ns, which covers most of the 0.15 ns that hold
+repair keeps in hand, so few delay cells are needed at the slow corner. At the fast corner the tree is 0.41 to 0.48 times as long as at the
+slow one (signoff-02, all 24 macros), so the lead is at least 0.43 ns there,
 and with about 0.12 ns of clock-to-output it covers the 0.48 ns of hold and
 0.04 ns of uncertainty. The macro inputs keep more than 4 ns of setup slack
 after the earlier clock.

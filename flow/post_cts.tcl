@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 # then ran in through the channel mouths
 set block [ord::get_db_block]
 set adopted 0
+set moved_leaves {}
 foreach group [$block getGroups] {
   if {![string match pins_* [$group getName]]} {
     continue
@@ -50,10 +51,28 @@ foreach group [$block getGroups] {
     }
     $group addInst $driver
     $driver setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    lappend moved_leaves $driver
     incr adopted
   }
 }
 utl::info FLW 985 "$adopted leaf clock buffers moved into the memory pin fences"
+
+# a moved leaf lengthens the net above it, which the builder sized for the old place;
+# its driver gets the strength of the trunk (route-07: a sg13g2_buf_1 driving
+# 300 um to a moved leaf gave 1.32 ns)
+set db [ord::get_db]
+set upsized 0
+foreach leaf $moved_leaves {
+  foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+    set parent [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_(1|2|4)$} [[$parent getMaster] getName] -> kind]} {
+      continue
+    }
+    $parent swapMaster [$db findMaster sg13g2_${kind}_8]
+    incr upsized
+  }
+}
+utl::info FLW 988 "$upsized drivers of moved leaf clock buffers upsized"
 estimate_parasitics -placement
 
 # memory clocks from a higher level of the tree
@@ -62,12 +81,12 @@ estimate_parasitics -placement
 # trunk's load small, and a second one in the pin fence, which keeps the edge at the
 # pin sharp; the builder ignores pin latencies, so this is done by hand
 set dbu [$block getDbUnitsPerMicron]
-# 1.1 ns at the slow corner (about 0.47 ns at the fast one, where the tree is 0.43
+# 1.2 ns at the slow corner (about 0.5 ns at the fast one, where the tree is 0.43
 # times as long): the memories' input hold of up to 1.16 ns (slow) and 0.48 ns
 # (fast), against a register's clock-to-output, then needs no delay cell, and the
 # read path gains the same
-set memory_lead 1.1
-set lead_window {0.95 1.4}
+set memory_lead 1.2
+set lead_window {1.05 1.45}
 set tap_reach 2000.0
 set tap_cell sg13g2_buf_16
 set pin_cell sg13g2_buf_16
@@ -132,6 +151,16 @@ proc pick_tap {trunk target pin_x pin_y reach dbu tried} {
   foreach cell $trunk {
     lassign $cell inst net output x y
     if {[lsearch -exact $tried [$inst getName]] >= 0} {
+      continue
+    }
+    # the kit's fanout limit of 8 holds for the trunk too
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
@@ -203,8 +232,10 @@ foreach entry $::memory_clock_pins {
 }
 
 # later picks with the delay that each branch was seen to have, until every memory
-# lies in the window; the trunk slows where taps are added, so all are timed again
-for {set round 1} {$round <= 4} {incr round} {
+# lies in the window; the trunk slows where taps are added, so all are timed again,
+# and a memory left outside goes back to the best tap that it has had
+set seen [dict create]
+for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set outside 0
   dict for {name entry} $taps {
@@ -212,10 +243,14 @@ for {set round 1} {$round <= 4} {incr round} {
     set leaf [mean_leaf $block $name]
     set arrival [get_property [get_pins "$name/A_CLK"] arrival_max_rise]
     set lead [expr {$leaf - $arrival}]
+    dict lappend seen $name [list [expr {abs($lead - $memory_lead)}] $tap]
     if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
       continue
     }
     incr outside
+    if {$round == 6} {
+      continue
+    }
     set memory [$block findInst $name]
     lassign [centre [[$memory findITerm A_CLK] getBBox]] pin_x pin_y
     set branch [expr {$arrival - [pin_arrival [lindex $tap 0] [lindex $tap 3]]}]
@@ -230,6 +265,16 @@ for {set round 1} {$round <= 4} {incr round} {
   utl::info FLW 986 "memory clock round $round: $outside memories outside the lead window"
   if {$outside == 0} {
     break
+  }
+}
+if {$outside > 0} {
+  dict for {name entry} $taps {
+    lassign $entry tap_buffer tap tried
+    set best [lindex [lsort -real -index 0 [dict get $seen $name]] 0 1]
+    if {$best ne $tap} {
+      move_tap $tap_buffer $best $dbu
+      dict set taps $name [list $tap_buffer $best $tried]
+    }
   }
 }
 
