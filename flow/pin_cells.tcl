@@ -91,3 +91,47 @@ foreach inst $moved {
   $inst setLocation $x $y
 }
 utl::info FLW 952 "$adopted buffers and ties joined the memory pin fences"
+
+# a delay cell's slow edge stays off the memory pins: one that drives a memory input
+# gets a buffer after it, at the pin
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+set inserted 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set group [$block findGroup "pins_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set delay_cell 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match sg13g2_dlygate* [[[$other getInst] getMaster] getName]]} {
+        set delay_cell 1
+      }
+    }
+    if {!$delay_cell} {
+      continue
+    }
+    while {[$block findInst memory_input_$index] ne "NULL"} {
+      incr index
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set step [expr {[$macro getOrient] in {R0 MY} ? -6.0 : 6.0}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $step}]] \
+      -buffer_name memory_input_$index -net_name memory_input_$index
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        $group addInst [$other getInst]
+      }
+    }
+    incr inserted
+  }
+}
+utl::info FLW 953 "$inserted buffers put between delay cells and memory inputs"
