@@ -314,6 +314,8 @@ foreach load $loads {
 }
 utl::info FLW 935 "scan_en tree of $buffers buffers in [expr {$level + 1}] levels, $fenced_buffers of them in the memory pin fences"
 
-# the timing-driven placement strips buffers first, and would take the tree with
-# them; after_global_placement.tcl frees the tree for repair
+# the tree stays out of repair, cells and nets: both modes hold scan_en constant, so
+# repair sees no transition on it, and when it was let in it resized the leaves down
+# and rebuffered across fences (1,869 pins over 1.2 ns, worst 3.0 ns)
 set_dont_touch [get_cells scan_enable_*]
+set_dont_touch [get_nets [list scan_en scan_enable_*_net]]
