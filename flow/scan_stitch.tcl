@@ -308,10 +308,16 @@ while {[llength $loads] > 8} {
   }
   set loads $next
 }
-foreach load $loads {
-  [lindex $load 2] disconnect
-  [lindex $load 2] connect $scan_enable
+
+# the port drives one strong buffer at its pin, which drives the top level across the
+# die; from the port itself the top level's net reached 1.22 ns (run09)
+set root [scan_enable_buffer $block [$db findMaster sg13g2_buf_16] scan_enable_root $loads]
+set pin_box [[$block findBTerm scan_en] getBBox]
+if {[$pin_box xMax] > 0 || [$pin_box yMax] > 0} {
+  [lindex $root 3] setLocation [$pin_box xMin] [$pin_box yMin]
 }
+[lindex $root 2] connect $scan_enable
+incr buffers
 utl::info FLW 935 "scan_en tree of $buffers buffers in [expr {$level + 1}] levels, $fenced_buffers of them in the memory pin fences"
 
 # the tree stays out of repair, cells and nets: both modes hold scan_en constant, so
