@@ -22,6 +22,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+include handoff/handoff.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))

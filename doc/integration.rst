@@ -43,6 +43,18 @@ The ring ports assume 20 ns of the ring cycle outside the block.
 
 In shift mode both clock pins carry the test clock.
 
+The insertion delay of each clock inside the block is given by the Liberty
+views as the clock-tree arcs of its pin (min_clock_tree_path and
+max_clock_tree_path), and reports/func_CORNER_clocks.rpt lists the earliest and
+the latest arrival with the pins that set them. The earliest arrival of ``clk``
+is at the SRAM clock pins, which the tree clocks ahead of the registers (Plan,
+section SRAM timing). The port figures above count from the mean arrival of the
+clock at the block's registers, which the delivered constraints give as the
+reference pin of each port delay. The chip's own registers on these ports are
+therefore best clocked at about that latency after the block's clock pin. The
+arcs of the Liberty views are measured from the clock pin, so timing with them
+accounts for the latency.
+
 Resets
 ------
 
@@ -184,9 +196,11 @@ stay within 3%.
 Hand-off views
 --------------
 
-``make handoff`` builds both revisions and places their views under
+``make handoff`` builds the views of both revisions and places them under
 build/handoff, in base/ for the standard revision and extended_life/ for the
-extended-life revision.
+extended-life revision. Every view is made from the revision's routed
+database. The folders are make variables (HANDOFF_BASE_DIR, HANDOFF_ECO_DIR and
+HANDOFF_DIR), so the same recipe serves any copy of the databases.
 
 .. list-table::
    :header-rows: 1
@@ -196,26 +210,91 @@ extended-life revision.
      - contents
    * - GDS
      - commutation_engine.gds
-     - merged layout with the SRAM macros
+     - the flow's merged layout with the SRAM macros
    * - LEF
      - commutation_engine.lef
-     - outline, pins, supply pins and routing obstructions
+     - outline, pins with their antenna data, supply pins, and obstructions
+       over the whole outline on Metal1 to TopMetal1
    * - Liberty
-     - commutation_engine_slow.lib, commutation_engine_fast.lib
-     - timing at the slow (1.08 V, 125 C) and fast (1.32 V) corners
+     - commutation_engine_slow.lib, commutation_engine_typ.lib,
+       commutation_engine_fast.lib
+     - timing model of the functional mode at each corner
    * - netlist
      - commutation_engine.v
-     - routed netlist with the scan chains
+     - routed netlist with the scan chains, without fill cells
    * - SPEF
-     - commutation_engine_slow.spef, commutation_engine_fast.spef
+     - commutation_engine_slow.spef, commutation_engine_typ.spef,
+       commutation_engine_fast.spef
      - extracted parasitics at each corner
    * - SDC
      - commutation_engine_func.sdc, commutation_engine_shift.sdc
-     - constraints of each mode
+     - constraints of each mode as the timer read them, with the port delays
+       resolved
+   * - timing reports
+     - reports/MODE_CORNER_setup.rpt, reports/MODE_CORNER_hold.rpt,
+       reports/MODE_CORNER_clocks.rpt
+     - worst slack, total negative slack and the ten worst paths of each path
+       group, and clock latency and skew, for each mode and corner
+   * - manifest
+     - manifest.sha256
+     - SHA-256 checksum of every other file, verified by
+       ``sha256sum --check manifest.sha256`` in the folder
 
-The LEF views of the two revisions are the same, so the chip's floorplan does
-not depend on the revision. The timing views and the netlist differ, and the
-chip is timed with the views of the revision that it builds.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - memories
+     - capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 of nominal
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 of nominal
+
+The parasitics are extracted from the routed layout with the RC rules that the
+PDK's OpenROAD platform gives the flow. These rules hold one nominal model, so
+every corner gets the same extraction, with the corner's capacitance scale in
+the C_UNIT line of the SPEF header, as sign-off times the corners. Resistance
+stays nominal at every corner.
+
+Each Liberty view is written in a session that holds only its own corner, so
+that no other corner's delays enter it. The memories are read from the flow's
+run-time copies of their Liberty, which give the output load limit in
+picofarads. The views are timed with the constraints of the functional mode,
+less set_driving_cell, because a driving cell on a clock pin would be counted
+into every arc. That mode holds ``scan_en`` and ``test_mode`` at 0, so the
+views have no arcs for them, and shift mode is timed on the netlist with the
+SPEF and the shift constraints. The setup and hold arcs include the block's 5%
+derate for on-chip variation, while the clock-to-output and clock-tree arcs
+carry none. The chip may derate the block's delay arcs as it derates its own
+cells, but not its check arcs. The exceptions between ``clk`` and ``ring_clk``
+lie inside the block and are left out of the views, which can only make them
+tighter.
+
+The outline, pins and obstructions of the two revisions' LEF views are the
+same, so the chip's floorplan does not depend on the revision. Only the pins'
+antenna figures can differ, where the ECO has rerouted a port's net or added a
+cell on it. The timing views and the netlist differ, and the chip is timed with
+the views of the revision that it builds.
+
+``make handoff`` passes a revision only when its manifest verifies and the
+views of each corner pass these checks in OpenSTA:
+
+- the Liberty view marks ``clk`` and ``ring_clk`` as clocks, and every other
+  pin but ``scan_en`` and ``test_mode`` is timed against one of them,
+- the LEF holds every port of the netlist with a shape, VDD and VSS, and
+  obstructions on Metal1 to Metal5,
+- every driver with a load has parasitics in the SPEF,
+- both SDCs read on the netlist without a warning.
 
 Revisions
 ---------
@@ -226,4 +305,6 @@ for a hold uncertainty of 60 ps at both corners and a core-net transition limit
 of 0.8 ns. The ECO adds, resizes or moves a few cells. It changes neither the
 RTL, nor the macros, pins, grid or clock tree, and its netlist is proved
 equivalent to the frozen RTL. Both revisions are signed off against their own
-limits, and the results of each are in runs/.
+limits, and the results of each are in runs/. The extended-life folder also
+holds eco/eco.tcl, the script that made the revision, and its timing views and
+reports come from its own constraints.

@@ -13,7 +13,7 @@ Three causes of the electrical failures of signoff-02 were changed in one run
   end of a memory stood at its near corner and drove 0.8 mm of wire. Bank 11's
   A_DIN[63] read 1.44 ns at the slow corner (limit 0.6 ns), behind a
   sg13g2_buf_1 at x = 2999 um for a pin at x = 3774 um.
-- The memory clock lead was raised from 0.7 to 1.2 ns (doc/plan.rst, Memory
+- The memory clock lead was raised from 0.7 to 1.2 ns (Plan, section SRAM
   timing), and repair was given a slew margin of 20%.
 
 The run routed with 0 DRC and 0 antenna violations and failed on setup::
