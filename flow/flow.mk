@@ -100,3 +100,13 @@ run-figures: $(FLOW_MEMORY_LIBS)
 	    { echo "run-figures: $$corner corner incomplete, see $(FIGURE_DIR)/figures_$$corner.log"; exit 1; }; \
 	  cat $(FIGURE_DIR)/figures_$$corner.txt; \
 	done
+
+# the routed layout with the memories named, for the README
+.PHONY: routed-image
+routed-image: final
+	@mkdir -p $(FLOW_REPORTS)/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def IMAGE=$(FLOW_REPORTS)/images/routed_die.png \
+	  openroad -gui -exit -no_splash -threads 4 flow/routed_image.tcl
+	$(FLOW_PYTHON) flow/label_image.py --def $(FLOW_RESULTS)/6_final.def \
+	  --image $(FLOW_REPORTS)/images/routed_die.png --output $(FLOW_REPORTS)/images/routed_layout.png
