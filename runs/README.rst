@@ -253,6 +253,97 @@ models, so every slack here is an estimate.
      - not measured
      - `signoff-02 <signoff-02.rst>`__
 
+   * - route-04 (run04)
+     - routed, failed setup
+     - -0.646
+     - not recorded
+     - +0.058
+     - 2,528 tracks on 1,470 edges
+     - 0
+     - 1.943
+     - 120,617
+     - not measured
+     - not measured
+     - `route-04 <route-04.rst>`__
+
+   * - route-05 (run05)
+     - routed; partial sign-off se05 failed electrical and hold
+     - +0.640
+     - 0
+     - -0.010 (sign-off -0.025)
+     - 2,578 tracks on 1,457 edges
+     - 0
+     - 1.928
+     - 119,115
+     - not measured
+     - not measured
+     - `route-05 <route-05.rst>`__
+
+   * - route-06 (run06)
+     - routed, failed hold
+     - +0.284
+     - 0
+     - -0.014
+     - 967 tracks on 745 edges
+     - 0
+     - 1.953
+     - 119,224
+     - not measured
+     - not measured
+     - `route-06 <route-06.rst>`__
+
+   * - route-07 (run07)
+     - routed; partial sign-off se07 failed electrical
+     - +0.527
+     - 0
+     - +0.039
+     - 1,139 tracks on 877 edges
+     - 0
+     - 1.944
+     - 117,759
+     - 34 (slow), 0 (fast)
+     - 0 and 0
+     - `route-07 <route-07.rst>`__
+
+   * - route-08 (run08)
+     - routed, side run
+     - +0.410
+     - 0
+     - +0.098
+     - 1,144 tracks on 891 edges
+     - 0
+     - 1.955
+     - 119,203
+     - 36 (slow), 0 (fast)
+     - 0 and 0
+     - `route-08 <route-08.rst>`__
+
+   * - route-09 (run09)
+     - routed; partial sign-off se09 failed electrical
+     - +0.424
+     - 0
+     - +0.098
+     - 1,032 tracks on 814 edges
+     - 0
+     - 1.956
+     - 119,233
+     - 20 (slow), 0 (fast)
+     - 0 and 0
+     - `route-08 <route-08.rst>`__
+
+   * - route-10 (run10)
+     - routed, commit 0eb9764
+     - +0.857
+     - 0
+     - +0.113
+     - 670 tracks on 477 edges
+     - 0
+     - 1.954
+     - 118,061
+     - 21 (slow), 0 (fast)
+     - 0 and 0
+     - `route-08 <route-08.rst>`__, `signoff-03 <signoff-03.rst>`__
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68

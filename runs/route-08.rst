@@ -1,0 +1,65 @@
+route-08 to route-10: constant nets repaired, trunk fanout kept, scan_en root
+============================================================================
+
+route-08 (run08) added one rule to route-07: a delay cell that drives a memory
+input gets a buffer after it, at the pin (flow/pin_cells.tcl). It routed with
+setup +0.410 ns and hold +0.098 ns. Its whole sign-off run was stopped at the
+mutants check, to leave the machine to route-10's.
+
+route-09 (run09) added the three fixes of route-07's record: design-rule
+repair at global route with the test pins free, no memory tap on a trunk cell
+with eight loads, and upsized parents of the leaf buffers moved into the
+fences (44 of them). Its partial sign-off run se09 passed slack and clocks,
+and left four pins::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst scan_enable_3_6/A
+      1.22 ns (at most 1.2), scan_enable_3_7/A 1.22 ns (at most 1.2)
+
+These are the top of the scan_en tree, which the port drove across the die
+through the sign-off command's port driver (sg13g2_buf_4). In route-10 (run10,
+commit 0eb9764) the port drives one sg13g2_buf_16 at its pin, and that buffer
+drives the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-07
+     - route-09
+     - route-10
+   * - setup WNS at the slow corner (flow, extracted)
+     - +0.527 ns
+     - +0.424 ns
+     - +0.857 ns
+   * - hold WNS, slow and fast corner
+     - +0.041, +0.039 ns
+     - +0.177, +0.098 ns
+     - +0.211, +0.113 ns
+   * - hold cells, share of the cell area
+     - 3,006, 1.67%
+     - 3,120, 1.66%
+     - 2,399, 1.19%
+   * - memories in the lead window of 1.05 to 1.45 ns
+     - 19 of 24
+     - 17 of 24 (0.60 to 1.04 ns for the rest)
+     - 20 of 24 (0.98 to 1.46 ns for all)
+   * - buffers after delay cells at memory inputs
+     - none (rule not yet in)
+     - 84
+     - 60
+   * - nets above 0.8 ns (slow corner)
+     - 34
+     - 20
+     - 21
+   * - sign-off transition misses at the slow corner
+     - 20 pins, 2.35 ns
+     - 4 pins, 1.22 ns
+     - see signoff-03
+   * - global-route overflow after repair
+     - 1,139 tracks on 877 edges
+     - 1,032 tracks on 814 edges
+     - 670 tracks on 477 edges
+
+The figures come from ``make run-figures`` (flow/run_figures.tcl, the flow's
+own extraction at each corner) and the flow's logs. The lead is the estimate
+at the tree, from placement parasitics.
