@@ -43,7 +43,9 @@
       "+test=core_reset +case=workload",
       "+test=ring_reset +case=workload",
       "+test=resets +case=workload",
-      "+test=numbering +case=workload"
+      "+test=numbering +case=workload",
+      "+test=random_start +case=workload +verilator+rand+reset+2",
+      "+test=crossing +case=workload"
     ]
   },
   "spec": "doc/interface.rst",

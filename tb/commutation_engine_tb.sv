@@ -1752,6 +1752,207 @@ module commutation_engine_tb;
     wait_idle(20000);
   endtask
 
+  // random start run: the design starts from whatever state the simulator gives it, runs unreset for a few
+  // cycles, and then both resets fall together at their minimum lengths. The resets rise from time 0 first
+  // because a reset that is low from time 0 never falls in simulation, and a flip-flop with an asynchronous
+  // reset on a stopped gated clock would then keep its start value, which the silicon does not.
+  task automatic power_up_from_random();
+    bit taken;
+    int unreset_cycles;
+
+    // no output window before the first reset
+    reset_fall_edge = 64'h0000_1000_0000_0000;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1.0;
+    $display("start state: mover_ready %b, setpoint_valid %b, setpoint_data %h, ring_out_valid %b",
+             mover_ready, setpoint_valid, setpoint_data[63:0], ring_out_valid);
+    unreset_cycles = $urandom_range(3, 40);
+    repeat (unreset_cycles) begin
+      @(posedge clk);
+    end
+
+    fork
+      begin
+        pulse_core_reset(4);
+
+        // a marker with a strobe, offered before mover_ready rises
+        @(negedge clk);
+        send_beat(MARKER, 1'b1, 1'b1, 0, taken);
+        if (!taken || beat_edge != first_ready_edge) begin
+          fail($sformatf("marker after the first reset taken %0b at edge %0d, mover_ready first high at edge %0d",
+                         taken, beat_edge, first_ready_edge));
+        end
+      end
+      pulse_ring_reset(3);
+    join
+    $display("random start: both resets after %0d unreset cycles, marker and strobe taken at edge %0d, %0d edges after rst_n rose",
+             unreset_cycles, beat_edge, beat_edge - reset_rise_edge);
+  endtask
+
+  task automatic run_random_start();
+    find_updates();
+
+    // the strobe at the first ready edge was refused, since ENABLE is 0 after the reset
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'd0);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'd0);
+    reg_expect(REG_UPDATES, 32'hFFFF_FFFF, 32'd0);
+    reg_expect(REG_REFUSED, 32'hFFFF_FFFF, 32'd1);
+    reg_expect(REG_DISCARDED, 32'hFFFF_FFFF, 32'd0);
+    reg_expect(REG_LATENCY, 32'hFFFF_FFFF, 32'd0);
+    @(negedge clk);
+
+    // the table starts random as well, so it is loaded whole
+    load_table_and_enable();
+    run_update(0);
+    wait_idle(20000);
+    run_update(1);
+    wait_idle(20000);
+    reg_expect(REG_UPDATES, 32'hFFFF_FFFF, 32'd2);
+  endtask
+
+  // crossing run: a minimum reset starting in each clk cycle from the last byte of a register request to
+  // past the end of its answer, with the two clocks in the same phase every time. The last byte is driven
+  // 300 ns after the first, and the 94 cycles reach 1046 ns, beyond the answer's usual end near 1000 ns.
+  localparam real CROSSING_FIRST_NS = 12.0 * RING_HALF_NS + 2.0;
+  localparam int CROSSING_CYCLES = 94;
+
+  int crossing_counts [4][4];
+
+  // kind 0: core reset in a write, 1: core reset in a read, 2: ring reset in a write, 3: both in a write
+  task automatic crossing_trial(input int kind, input int step);
+    logic [55:0] packet;
+    logic [55:0] response;
+    logic [31:0] value;
+    logic [31:0] info;
+    realtime packet_start;
+    realtime reset_start;
+    bit core_hit;
+    bit ring_hit;
+    bit write;
+    bit got;
+    bit refused;
+    int answers;
+    int epoch;
+    string trial;
+
+    write = kind != 1;
+    core_hit = kind != 2;
+    ring_hit = kind >= 2;
+    info = 32'h0000_2000 | 32'(lanes);
+    packet = write ? {32'd1, REG_CONTROL, 8'h01, 8'd0} : {32'd0, REG_INFO, 8'h00, 8'd0};
+    trial = $sformatf("%s reset %0d cycles into the crossing of a %s", kind == 3 ? "both" : (core_hit ? "core" : "ring"),
+                      step, write ? "write" : "read");
+
+    ring_acquire();
+    align_ring_phase();
+    fork
+      ring_send({72'd0, packet}, 7);
+      begin
+        @(ring_tx_started);
+        packet_start = ring_tx_start;
+        #(CROSSING_FIRST_NS + clk_period * step);
+        reset_start = $realtime;
+        fork
+          if (core_hit) begin
+            pulse_core_reset(4);
+          end
+          if (ring_hit) begin
+            pulse_ring_reset(3);
+          end
+        join
+      end
+    join
+
+    // a core reset alone leaves exactly one answer, a ring reset at most one
+    answers = 0;
+    refused = 1'b0;
+    epoch = ring_epoch;
+    ring_wait_response(40, epoch, got, response);
+    while (got) begin
+      answers++;
+      if (response[15:14] == 2'b11) begin
+        refused = 1'b1;
+        crossing_counts[kind][1]++;
+        if (response != (packet | 56'h00_0000_0000_C000)) begin
+          fail($sformatf("%s: error answer %h", trial, response));
+        end
+      end else begin
+        crossing_counts[kind][0]++;
+        if (response != (write ? (packet | 56'h00_0000_0000_8000) : {info, REG_INFO, 8'h80, 8'd0})) begin
+          fail($sformatf("%s: answer %h", trial, response));
+        end
+      end
+      ring_wait_response(10, epoch, got, response);
+    end
+    if (answers == 0) begin
+      crossing_counts[kind][2]++;
+    end
+    if (answers > 1 || (answers == 0 && !ring_hit)) begin
+      fail($sformatf("%s: %0d answers", trial, answers));
+    end
+    ring_release();
+
+    // CONTROL after the write: a core reset clears it, and only a write performed after the reset can set it
+    if (ring_hit) begin
+      wait_ring_out_of_reset();
+    end
+    repeat (4) begin
+      @(negedge ring_clk);
+    end
+    if (write) begin
+      reg_read(REG_CONTROL, 1'b0, value);
+      if (value > 1 || (refused && value != 0)) begin
+        fail($sformatf("%s: CONTROL reads %h", trial, value));
+      end
+      if (value != 0 && kind == 3) begin
+        fail($sformatf("%s: the write was performed after both resets", trial));
+      end
+      if (value != 0 && ring_hit && reset_start < packet_start + 14.0 * RING_HALF_NS) begin
+        fail($sformatf("%s: a packet cut by the ring reset was performed", trial));
+      end
+
+      // an answer that had begun before a ring reset alone was for a request that the core performed
+      if (value == 0 && kind == 2 && rx_start > packet_start && rx_start < reset_start) begin
+        fail($sformatf("%s: the write was answered but not performed", trial));
+      end
+      if (value != 0) begin
+        crossing_counts[kind][3]++;
+        reg_write(REG_CONTROL, 32'd0, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic run_crossing();
+    find_updates();
+    foreach (crossing_counts[kind, outcome]) begin
+      crossing_counts[kind][outcome] = 0;
+    end
+
+    for (int step = 0; step < CROSSING_CYCLES; step++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        crossing_trial(kind, step);
+      end
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("crossing kind %0d: %0d answers without error, %0d with error, %0d trials unanswered, %0d writes found performed",
+               kind, crossing_counts[kind][0], crossing_counts[kind][1], crossing_counts[kind][2], crossing_counts[kind][3]);
+    end
+
+    // the core reset sweeps reach from before the core takes the request to after it has answered
+    for (int kind = 0; kind < 2; kind++) begin
+      if (crossing_counts[kind][0] == 0 || crossing_counts[kind][1] == 0) begin
+        fail($sformatf("crossing kind %0d: the sweep gave only one outcome", kind));
+      end
+    end
+
+    // traffic afterwards
+    @(negedge clk);
+    load_table_and_enable();
+    run_update(0);
+    wait_idle(20000);
+  endtask
+
   // main
   initial begin
     logic [31:0] info;
@@ -1764,12 +1965,16 @@ module commutation_engine_tb;
     load_case(case_name);
 
     // both resets from power-up
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    #(300.0);
-    ring_rst_n = 1'b1;
-    #(5.3);
-    rst_n = 1'b1;
+    if (test_name == "random_start") begin
+      power_up_from_random();
+    end else begin
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      #(300.0);
+      ring_rst_n = 1'b1;
+      #(5.3);
+      rst_n = 1'b1;
+    end
     ring_rx_on = 1'b1;
     wait_ring_out_of_reset();
     @(negedge clk);
@@ -1790,6 +1995,8 @@ module commutation_engine_tb;
       "ring_reset": run_ring_reset();
       "resets": run_resets();
       "numbering": run_numbering();
+      "random_start": run_random_start();
+      "crossing": run_crossing();
       default: run_ops();
     endcase
 
