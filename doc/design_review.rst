@@ -74,7 +74,8 @@ their decisions are now in Interface. Testbench runs are named by their
      - Address, data and direction in flip-flops without reset, a caught
        request completes once, and a request pending when the core leaves
        reset is answered with an error.
-     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets``
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets``,
+       ``+test=crossing``
    * - 8
      - The core is reset alone after beat 2 of a record, and on release the
        port takes beat 3 as a header, which can read as a table load.
@@ -98,18 +99,22 @@ their decisions are now in Interface. Testbench runs are named by their
      - high
      - The base repair margins keep both counts well under 3% of the
        instances, and every base run records them.
-     - run route-02: 163 nets above 0.8 ns and 2 hold endpoints within
-       20 ps, against about 3,600 instances allowed
+     - runs route-02 and route-10: 163 nets above 0.8 ns and 2 hold
+       endpoints within 20 ps in route-02, 21 and 0 in route-10, against
+       about 3,600 instances allowed
    * - 11
      - SRAM hold was taken from the 8 ps clock-slew row and is about 0.2 to
        0.3 ns short at the real slews. The read budget left out the register
        setup and the clock derate, and the tree builder ignores pin latencies.
      - medium
      - Budgets from the 0.2 to 0.35 ns rows. The macro clock pins are taken
-       0.6 to 0.8 ns early from a higher level of the tree with at most
-       0.2 ns of slew, and the remaining delay cells are counted.
-     - runs cts-02 and route-02: 12 of 24 macros within 0.6 to 0.8 ns, slew
-       under 0.11 ns, 3,969 hold buffers; the other twelve are open
+       early from a higher level of the tree with at most 0.2 ns of slew, in
+       a window of 1.05 to 1.45 ns that covers the inputs' hold without delay
+       cells, and a delay cell never drives a macro pin.
+     - runs route-02, route-05 and route-10: 12 of 24 macros within the first
+       window of 0.6 to 0.8 ns and 3,969 hold buffers in route-02; 20 of 24
+       within 1.05 to 1.45 ns, all 24 within 0.98 to 1.46 ns and 2,399 hold
+       cells in route-10
    * - 12
      - The core was sized from the cell area before the clock tree, which
        gives about 61% once the tree and repair add 15 to 20%.
@@ -156,3 +161,79 @@ their decisions are now in Interface. Testbench runs are named by their
        other lengths are dropped, and after reset the node ignores input until
        ``ring_in_valid`` has been low.
      - ``+test=ring_reset``
+
+Reset tests
+-----------
+
+The requirements ask for each reset alone in mid-traffic, an access in the
+first cycle after each reset ends, both resets at their minimum lengths alone
+and together, a random start state, and a reset in each cycle of a transfer
+between the clocks. The minimum lengths are those of Interface, section Resets:
+4 cycles of ``clk`` for ``rst_n`` and 3 cycles of ``ring_clk`` for
+``ring_rst_n``. Every reset that the runs below apply has exactly that length,
+except where a longer one is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - requirement
+     - run
+     - how
+   * - core reset alone in mid-traffic
+     - ``+test=core_reset``, ``+test=resets``
+     - ``core_reset`` resets the core inside a table load (5 cycles), a walk,
+       a frame on the set-point port and a record, and checks the exact frame
+       of the update that is sent again afterwards. ``resets`` places it at a
+       random time while an update and register reads run.
+   * - ring reset alone in mid-traffic
+     - ``+test=ring_reset``, ``+test=resets``
+     - ``ring_reset`` resets the ring in each ring cycle of a write and of a
+       read and while a packet arrives, and checks that a cut packet is never
+       performed and that a caught one lands once. ``resets`` places it at a
+       random time during mover and register traffic.
+   * - an access in the first cycle after the core reset ends
+     - ``+test=core_reset``, ``+test=resets``, ``+test=random_start``
+     - A marker is offered before ``mover_ready`` rises and must be taken at
+       the first edge at which it is high. In ``random_start`` an update strobe
+       comes with it, and REFUSED must then read 1.
+   * - an access in the first cycle after the ring reset ends
+     - ``+test=ring_reset``, ``+test=random_start``
+     - A read whose first byte is sampled at the first edge that the node may
+       take, 3 ring cycles after ``ring_rst_n`` rises, must be answered.
+   * - both resets at their minimum lengths, alone and together
+     - ``+test=resets``
+     - Twelve trials in mid-traffic, four of each reset alone and four of both
+       with up to 200 ns between them, then both together in each ring cycle
+       of a register write. CONTROL must read 0 after both.
+   * - random start state
+     - ``+test=random_start``
+     - The design starts from random values in every flip-flop and memory,
+       runs unreset for a few cycles, and then takes both resets together.
+       Every register must read its reset value, and two updates must give
+       their exact frames after the table is loaded.
+   * - a reset in each cycle of the register crossing
+     - ``+test=crossing``, ``+test=ring_reset``, ``+test=core_reset``
+     - ``crossing`` starts a reset in each of 94 ``clk`` cycles from the last
+       byte of a request to past the end of its answer, with the two clocks
+       in the same phase every time: the core reset in a write and in a read,
+       the ring reset in a write, and both in a write. Each access must be
+       answered once, or at most once when the ring is reset, with the data
+       that Interface gives, and a refused write must not have been performed.
+       ``ring_reset`` adds the ring reset in each ring cycle of an access, and
+       ``core_reset`` sweeps the core reset across the request in 3.1 ns steps
+       and checks that a pending request is answered with an error.
+
+The sign-off testbench runs in Verilator, where ``random_start`` takes its
+random values from the run's ``+verilator+rand+reset+2`` argument. The same
+run also passes in the simulator with a two-state random start of the design,
+for seeds 1 to 16.
+
+A reset that is low from time 0 gives the simulator no falling edge. A
+flip-flop with an asynchronous reset on a gated clock that is stopped then
+keeps its random start value, which the silicon does not, because there the
+reset acts on its level. In the simulator with a random two-state start, the
+workload run failed this way for seeds 7 and 13. The set-point store's write
+pipeline, clocked only during a walk, kept the pending tiles of its start
+state, and the first frame came out wrong. ``random_start`` therefore holds both resets high for a few cycles
+before it applies them.
