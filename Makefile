@@ -23,6 +23,7 @@ all: synth
 include tools/tools.mk
 -include flow/flow.mk
 include handoff/handoff.mk
+include tests/mutant_proofs/proofs.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
@@ -91,7 +92,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench test xcheck synth place route final check-route scan-flush early check-floorplan eqcheck-flow
+CI_STEPS := rtl-lint bench test mutant-proofs xcheck synth place route final check-route scan-flush early check-floorplan eqcheck-flow
 
 .PHONY: eqcheck-flow ci
 eqcheck-flow:

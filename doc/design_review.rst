@@ -237,3 +237,47 @@ workload run failed this way for seeds 7 and 13. The set-point store's write
 pipeline, clocked only during a walk, kept the pending tiles of its start
 state, and the first frame came out wrong. ``random_start`` therefore holds both resets high for a few cycles
 before it applies them.
+
+Surviving mutants
+-----------------
+
+Two mutants of the sign-off draw change no output of the block, so no
+testbench run can catch them. ``make mutant-proofs`` applies each as a patch to
+a copy of the RTL, builds a sequential miter against the unchanged copy, and
+proves it with ABC's sequential equivalence prover (``dprove``, without
+retiming). Both sides start from zeros, as in the sign-off's own mutant
+proofs. The core reset reaches every flip-flop on a clock edge, as given in
+Interface, section Resets. Each proof also runs a related mutant that must end
+in a counterexample. A time-out, an undecided proof or a tool error fails the
+target, which CI runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - outputs compared
+     - reason no output changes
+     - bad input
+   * - ``u_mover_port.state[2]`` stuck at 0
+     - every output of ``mover_port`` at 8 lanes
+     - DISCARD is the only state with bit 2 set. Without the bit it becomes
+       FLUSH, which the state machine handles like DISCARD up to the last
+       beat.
+     - state[1] stuck at 0, counterexample in frame 4
+   * - ``u_setpoint_store.read_memory`` without reset
+     - store and streamer together, with clock gates as enables and
+       ``scan_en`` held at 0. The set-point macros are cut out, with their
+       read data free and their pins compared. The compared outputs are
+       ``walk_done``, ``frame_busy``, the read request, grant and row, and the
+       set-point port.
+     - ``read_memory`` follows ``read_address``, which is in reset, so it is
+       0 after the first clock edge of any reset. The data that it loads
+       during a reset are never marked valid.
+     - ``read_memory`` reset to 1, counterexample in frame 3
+
+On the frozen RTL the four proofs take 18 s with two jobs. The second proof
+holds only with ``scan_en`` at 0: with it free, the prover finds a difference
+after 524 cycles, in scan mode, where Interface defines nothing at the ports.
+The proofs do not cover a random start state, 16 lanes or the whole block;
+that the store's read data feed only the streamer is read from the top level,
+not proved.
