@@ -35,7 +35,8 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.02 -group_path_coun
 }
 puts $out "hold_within_20ps $near"
 
-# nets above 0.8 ns of transition
+# nets above 0.8 ns of transition, the test pins' fanout too, which sign-off counts
+unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_transition 0.8 [current_design]
 set report [file rootname $::env(FIGURES)].slew.rpt
 report_check_types -max_slew -violators > $report
