@@ -344,6 +344,71 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `route-08 <route-08.rst>`__, `signoff-03 <signoff-03.rst>`__
 
+   * - signoff-03
+     - whole sign-off run on route-10, commit 0eb9764
+     - +0.164 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 670 tracks on 477 edges
+     - 0
+     - 1.954
+     - 118,068
+     - 21 (slow), 0 (fast)
+     - 0 and 0
+     - `signoff-03 <signoff-03.rst>`__
+
+   * - route-11 (run11)
+     - routed; partial sign-off se11 failed electrical
+     - +0.791
+     - 0
+     - +0.052
+     - 670 tracks on 477 edges
+     - 0
+     - 1.969
+     - 118,120
+     - 18 (slow), 0 (fast)
+     - 0 and 0
+     - `route-08 <route-08.rst>`__
+
+   * - route-12 (run12)
+     - routed; partial sign-off se12 failed electrical
+     - +0.801
+     - 0
+     - +0.054
+     - 670 tracks on 477 edges
+     - 0
+     - 1.969
+     - 118,117
+     - 18 (slow), 0 (fast)
+     - 0 and 0
+     - `route-08 <route-08.rst>`__
+
+   * - route-13 (run13)
+     - routed, commit 24768d4
+     - +0.816
+     - 0
+     - +0.067
+     - 670 tracks on 477 edges
+     - 0
+     - 1.971
+     - 118,158
+     - 8 (slow), 0 (fast)
+     - 0 and 0
+     - `route-08 <route-08.rst>`__, `signoff-04 <signoff-04.rst>`__
+
+   * - signoff-04
+     - whole sign-off run on route-13, commit 24768d4: SIGNOFF PASS
+     - +0.760 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 670 tracks on 477 edges
+     - 0
+     - 1.971
+     - 118,165
+     - 8 (slow), 0 (fast)
+     - 0 and 0
+     - `signoff-04 <signoff-04.rst>`__
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68
