@@ -172,3 +172,11 @@ scan-flush: $(SCAN_NETLIST)
 	$(SIM) --top scan_flush_tb -nospecify -I$(SCAN_DIR) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 	  $(SRAM_SIM_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv > $(SCAN_DIR)/scan_flush.log 2>&1; \
 	$(call sim_verdict,$(SCAN_DIR)/scan_flush.log,scan_flush:,SCAN FLUSH PASS)
+
+# equivalence of the flow's last netlist and of the extended-life revision's netlist
+.PHONY: equivalence-flow equivalence-eco
+equivalence-flow:
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_NETLIST)
+
+equivalence-eco: eco
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_DIR)/6_final.v EQCHECK_NAME=eco
