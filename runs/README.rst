@@ -409,6 +409,19 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `signoff-04 <signoff-04.rst>`__
 
+   * - release-base
+     - release run on route-13, commit 24768d4: SIGNOFF PASS
+     - +0.760 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 670 tracks on 477 edges
+     - 0
+     - 1.971
+     - 118,165
+     - 8 (slow), 0 (fast)
+     - 0 and 0
+     - `release-base <release-base.rst>`__
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68

@@ -89,5 +89,5 @@ caught and 100% of lines and 98.7% of branches covered.
 
 The project's own checks on the same build: the scan flush through all 17
 chains of the routed netlist, the four-state check after reset, the floorplan
-check and eqcheck of the final netlist pass (``make signoff`` runs them
+check and the equivalence proof of the final netlist pass (``make signoff`` runs them
 before the command).
