@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include handoff/handoff.mk
 include tests/mutant_proofs/proofs.mk
+include eco/eco.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
@@ -92,11 +93,9 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench test mutant-proofs xcheck synth place route final check-route scan-flush early check-floorplan eqcheck-flow
+CI_STEPS := rtl-lint bench test mutant-proofs xcheck synth place route final check-route scan-flush early check-floorplan equivalence-flow
 
-.PHONY: eqcheck-flow ci
-eqcheck-flow:
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_NETLIST)
+.PHONY: ci
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -110,12 +109,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off
+# full rebuild and sign-off of both revisions
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory synth final
-	$(MAKE) --no-print-directory xcheck scan-flush SCAN_NETLIST=$(FINAL_NETLIST) check-floorplan eqcheck-flow
+	$(MAKE) --no-print-directory xcheck scan-flush SCAN_NETLIST=$(FINAL_NETLIST) check-floorplan equivalence-flow mutant-proofs
 	signoff run $(CONFIG)
+	$(MAKE) --no-print-directory eco eco-checks-test eco-checks equivalence-eco
+	signoff run signoff/$(TOP)_extended.toml
 
 .PHONY: clean
 clean:
