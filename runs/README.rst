@@ -422,6 +422,32 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `release-base <release-base.rst>`__
 
+   * - eco-01
+     - extended-life ECO on route-13, commit 9e3a78c
+     - +0.762
+     - 0
+     - +0.033 (60 ps)
+     - not run (incremental)
+     - 0
+     - 1.975
+     - 118,315
+     - 0
+     - 0 and 0
+     - `eco-01 <eco-01.rst>`__
+
+   * - signoff-e01
+     - whole sign-off run of the extended-life revision, commit cd54737: SIGNOFF PASS
+     - +0.764 (sign-off)
+     - 0
+     - +0.033 (sign-off, 60 ps)
+     - not run (incremental)
+     - 0
+     - 1.975
+     - 118,315
+     - 0
+     - 0 and 0
+     - `signoff-e01 <signoff-e01.rst>`__
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68
