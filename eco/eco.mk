@@ -56,9 +56,10 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def
 	  REPORTS_DIR=$(ECO_DIR)/reports
 
 # the revision's own targets, from the start and final DEF
-eco-checks: $(ECO_DIR)/6_final.def
+eco-checks: $(ECO_DIR)/6_final.def $(ECO_SDC)
+	$(PYTHON) eco/check_constraints.py --base constraints/func.sdc constraints/shift.sdc --revision $(ECO_SDC)
 	$(PYTHON) eco/check_revision.py --start $(ECO_BASE_DIR)/6_final.def --revision $(ECO_DIR)/6_final.def \
 	  $(addprefix --lef ,$(ECO_LEFS))
 
 eco-checks-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider eco/test_check_revision.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider eco/test_check_revision.py eco/test_check_constraints.py

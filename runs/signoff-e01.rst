@@ -22,7 +22,12 @@ base's) set 0.06 ns of hold uncertainty and 0.8 ns of transition, and the
 slack and electrical checks judged them. The locked limits hold the base's
 0.04 ns and 1.2 ns, which the configuration cannot tighten, since an included
 file's entries bind first; the constraints may only be stricter than the
-limits, and are.
+limits, and are. Since nothing in the sign-off configuration holds the
+revision's constraints to 0.06 ns and 0.8 ns, the project's own check
+(eco/check_constraints.py, run by ``make eco-checks``) compares them with the
+base's and passes only when these two values are the one difference; its
+tests feed it the base's uncertainty, a looser transition, another change and
+a missing line, and each fails.
 
 .. list-table::
    :header-rows: 1
