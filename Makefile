@@ -109,14 +109,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both revisions
-.PHONY: signoff
+# full rebuild and sign-off of both revisions; make release runs the same with the release bars
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+.PHONY: signoff release
 signoff:
 	$(MAKE) --no-print-directory synth final
 	$(MAKE) --no-print-directory xcheck scan-flush SCAN_NETLIST=$(FINAL_NETLIST) check-floorplan equivalence-flow mutant-proofs
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco eco-checks-test eco-checks equivalence-eco
-	signoff run signoff/$(TOP)_extended.toml
+	signoff run signoff/$(TOP)_extended.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 .PHONY: clean
 clean:
