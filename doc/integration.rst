@@ -199,7 +199,9 @@ Hand-off views
 ``make handoff`` builds the views of both revisions and places them under
 build/handoff, in base/ for the standard revision and extended_life/ for the
 extended-life revision. Every view is made from the revision's routed
-database. The folders are make variables (HANDOFF_BASE_DIR, HANDOFF_ECO_DIR and
+database, and the parasitics are those that sign-off extracted from it, so
+``make signoff`` (or ``make release``) comes first. The folders are make
+variables (HANDOFF_BASE_DIR, HANDOFF_ECO_DIR, HANDOFF_SIGNOFF_DIR and
 HANDOFF_DIR), so the same recipe serves any copy of the databases.
 
 .. list-table::
@@ -225,7 +227,7 @@ HANDOFF_DIR), so the same recipe serves any copy of the databases.
    * - SPEF
      - commutation_engine_slow.spef, commutation_engine_typ.spef,
        commutation_engine_fast.spef
-     - extracted parasitics at each corner
+     - sign-off's extracted parasitics at each corner
    * - SDC
      - commutation_engine_func.sdc, commutation_engine_shift.sdc
      - constraints of each mode as the timer read them, with the port delays
@@ -246,25 +248,23 @@ HANDOFF_DIR), so the same recipe serves any copy of the databases.
    * - corner
      - standard cells
      - memories
-     - capacitance
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
-     - 1.12 of nominal
    * - typ
      - 1.20 V, 25 C
      - 1.20 V, 25 C
-     - nominal
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
-     - 0.88 of nominal
 
-The parasitics are extracted from the routed layout with the RC rules that the
-PDK's OpenROAD platform gives the flow. These rules hold one nominal model, so
-every corner gets the same extraction, with the corner's capacitance scale in
-the C_UNIT line of the SPEF header, as sign-off times the corners. Resistance
-stays nominal at every corner.
+The SPEF of each corner is the file that sign-off extracted from the same
+routed layout and timed that corner with. Before copying it, ``make handoff``
+compares the SHA-256 checksum of the revision's DEF with the one that
+sign-off's report lists for the layout that it read, and stops if they differ,
+so that views are never made from parasitics of another layout. The timing
+reports of the hand-off are therefore timed on sign-off's parasitics, with the
+committed constraints of the revision.
 
 Each Liberty view is written in a session that holds only its own corner, so
 that no other corner's delays enter it. The memories are read from the flow's

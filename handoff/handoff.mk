@@ -3,7 +3,7 @@ HANDOFF_LOG_DIR ?= $(HANDOFF_DIR)/logs
 HANDOFF_BASE_DIR ?= $(FLOW_RESULTS)
 HANDOFF_ECO_DIR ?= build/eco
 HANDOFF_ECO_SCRIPTS ?= $(wildcard eco/*.tcl)
-HANDOFF_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_THREADS ?= 4
 STA ?= sta
 
@@ -14,9 +14,11 @@ HANDOFF_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS
 
 # inputs of each revision
 handoff_database_base = $(HANDOFF_BASE_DIR)/6_final.odb
+handoff_def_base = $(HANDOFF_BASE_DIR)/6_final.def
 handoff_gds_base = $(HANDOFF_BASE_DIR)/6_final.gds
 handoff_constraints_base = constraints
 handoff_database_extended_life = $(HANDOFF_ECO_DIR)/6_final.odb
+handoff_def_extended_life = $(HANDOFF_ECO_DIR)/6_final.def
 handoff_gds_extended_life = $(HANDOFF_ECO_DIR)/6_final.gds
 handoff_constraints_extended_life = $(HANDOFF_ECO_DIR)/constraints
 
@@ -28,12 +30,11 @@ handoff_memories_typ := typ_1p20V_25C
 handoff_cells_fast := sg13g2_stdcell_fast_1p32V_m40C
 handoff_memories_fast := fast_1p32V_m55C
 
-# capacitance scale of each corner
-# the kit's rules hold one nominal model, so the slow corner is given high and the fast corner
-# low capacitance, by the factors that sign-off uses
-handoff_capacitance_slow := 1.12
-handoff_capacitance_typ := 1
-handoff_capacitance_fast := 0.88
+# sign-off's output of each revision, whose parasitics the views take, so that they time as
+# sign-off did; make signoff writes them
+handoff_signoff_base = $(HANDOFF_SIGNOFF_DIR)/$(TOP)
+handoff_signoff_extended_life = $(HANDOFF_SIGNOFF_DIR)/$(TOP)_extended
+handoff_parasitics = $(handoff_signoff_$(1))/parasitics/$(patsubst sg13g2_stdcell_%,%,$(handoff_cells_$(2))).spef
 
 handoff_liberty = $(PLATFORM_DIR)/lib/$(handoff_cells_$(1)).lib \
   $(filter %_$(handoff_memories_$(1)).lib,$(FLOW_MEMORY_LIBS))
@@ -77,18 +78,27 @@ endef
 
 # $(1) revision, $(2) corner
 define handoff_corner
-$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef &: $(handoff_database_$(1)) \
-  $(call handoff_liberty,$(2)) $(handoff_constraints_$(1))/func.sdc $(HANDOFF_RULES) handoff/views.tcl
+$(call handoff_parasitics,$(1),$(2)):
+	@echo "handoff: no sign-off parasitics $$@ for $(1) at the $(2) corner; run make signoff first"
+	@exit 1
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef: $(call handoff_parasitics,$(1),$(2)) $(handoff_database_$(1)) \
+  handoff/same_design.py
+	@mkdir -p $$(@D)
+	$(PYTHON) handoff/same_design.py $(handoff_signoff_$(1))/report.json $(handoff_def_$(1))
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef $(handoff_database_$(1)) \
+  $(call handoff_liberty,$(2)) $(handoff_constraints_$(1))/func.sdc handoff/views.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_LOG_DIR)/$(1)
-	@echo "timing model and parasitics of $(1) at the $(2) corner"
+	@echo "timing model of $(1) at the $(2) corner"
 	@HANDOFF_LIBERTY="$(call handoff_liberty,$(2))" HANDOFF_DATABASE=$(handoff_database_$(1)) \
-	  HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SDC=$(handoff_constraints_$(1))/func.sdc \
+	  HANDOFF_SDC=$(handoff_constraints_$(1))/func.sdc \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_LOG_DIR)/$(1)/model_$(2).sdc \
-	  HANDOFF_NOMINAL_SPEF=$(HANDOFF_LOG_DIR)/$(1)/nominal_$(2).spef \
-	  HANDOFF_CAPACITANCE_SCALE=$(handoff_capacitance_$(2)) HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef \
 	  HANDOFF_VIEW=$(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib HANDOFF_LIBRARY=$(TOP)_$(2) \
 	  $(HANDOFF_SESSION) handoff/views.tcl > $(HANDOFF_LOG_DIR)/$(1)/views_$(2).log 2>&1 \
-	  || { rm -f $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef; \
+	  || { rm -f $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib; \
 	    tail -20 $(HANDOFF_LOG_DIR)/$(1)/views_$(2).log; exit 1; }
 
 $(HANDOFF_LOG_DIR)/$(1)/check_$(2).passed: $(HANDOFF_DIR)/$(1)/manifest.sha256 handoff/check.tcl
@@ -143,3 +153,8 @@ handoff: handoff-base handoff-extended_life
 
 handoff-eco-script:
 	@test -n "$(HANDOFF_ECO_SCRIPTS)" || { echo "handoff: no ECO script for the extended-life revision"; exit 1; }
+
+# the check that holds a hand-off to sign-off's layout, on bad inputs
+.PHONY: handoff-test
+handoff-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider handoff/test_same_design.py
