@@ -74,7 +74,12 @@ model-test:
 lanes-test:
 	bash tests/tb_lanes.sh 16
 
-test: model-test lanes-test
+# the strict antenna check's script on bad inputs and on two small layouts
+.PHONY: antenna-test
+antenna-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_antenna_strict.py
+
+test: model-test lanes-test antenna-test
 
 # constraints and taps on the placed design
 $(STAMPS)/early.sha256: STAMP_FILES = $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc \

@@ -110,3 +110,24 @@ routed-image: final
 	  openroad -gui -exit -no_splash -threads 4 flow/routed_image.tcl
 	$(FLOW_PYTHON) flow/label_image.py --def $(FLOW_RESULTS)/6_final.def \
 	  --image $(FLOW_REPORTS)/images/routed_die.png --output $(FLOW_REPORTS)/images/routed_layout.png
+
+# the kit's antenna deck made strict (flow/antenna_strict.py), on the GDS of each revision;
+# about an hour and 6 GB each, on one thread
+ANTENNA_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR ?= build/antenna
+antenna_gds_base = $(FLOW_RESULTS)/6_final.gds
+antenna_gds_extended = build/eco/6_final.gds
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECK) flow/antenna_strict.py
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/antenna_strict.py deck $< $@
+
+.PHONY: antenna-strict antenna-strict-base antenna-strict-extended
+antenna-strict: antenna-strict-base antenna-strict-extended
+antenna-strict-base antenna-strict-extended: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
+	@test -f $(antenna_gds_$*) || { echo "antenna: no layout $(antenna_gds_$*)"; exit 1; }
+	@rm -f $(ANTENNA_DIR)/$*.lyrdb
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(antenna_gds_$*) -rd topcell=$(TOP) \
+	  -rd report=$(ANTENNA_DIR)/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/$*.log; exit 1; }
+	$(FLOW_PYTHON) flow/antenna_strict.py count $(ANTENNA_DIR)/$*.lyrdb
