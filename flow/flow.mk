@@ -112,7 +112,8 @@ routed-image: final
 	  --image $(FLOW_REPORTS)/images/routed_die.png --output $(FLOW_REPORTS)/images/routed_layout.png
 
 # the kit's antenna deck made strict (flow/antenna_strict.py), on the GDS of each revision;
-# about an hour and 6 GB each, on one thread
+# about an hour and 6 GB each, on one thread; the deck reads a relative report path from the
+# layout's folder, so both paths are absolute
 ANTENNA_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_DIR ?= build/antenna
 antenna_gds_base = $(FLOW_RESULTS)/6_final.gds
@@ -127,7 +128,7 @@ antenna-strict: antenna-strict-base antenna-strict-extended
 antenna-strict-base antenna-strict-extended: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
 	@test -f $(antenna_gds_$*) || { echo "antenna: no layout $(antenna_gds_$*)"; exit 1; }
 	@rm -f $(ANTENNA_DIR)/$*.lyrdb
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(antenna_gds_$*) -rd topcell=$(TOP) \
-	  -rd report=$(ANTENNA_DIR)/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1 \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(antenna_gds_$*)) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_DIR)/$*.lyrdb) > $(ANTENNA_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(ANTENNA_DIR)/$*.log; exit 1; }
 	$(FLOW_PYTHON) flow/antenna_strict.py count $(ANTENNA_DIR)/$*.lyrdb
