@@ -98,7 +98,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test handoff-test xcheck synth place route final check-route scan-flush early check-floorplan equivalence-flow
+CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test handoff-test xcheck synth place route final check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco
 
 .PHONY: ci
 

@@ -448,6 +448,32 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `signoff-e01 <signoff-e01.rst>`__
 
+   * - release-01, base
+     - make release on a clean clone of commit c99a532, flow to GDS: SIGNOFF PASS (release)
+     - +0.760 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 670 tracks on 477 edges
+     - 0
+     - 1.971
+     - 118,165
+     - 8 (slow), 0 (fast)
+     - 0 and 0
+     - `release-01 <release-01.rst>`__
+
+   * - release-01, extended-life
+     - the same command, ECO and release run of the revision: SIGNOFF PASS (release)
+     - +0.764 (sign-off)
+     - 0
+     - +0.033 (sign-off, 60 ps)
+     - not run (incremental)
+     - 0
+     - 1.975
+     - 118,315
+     - 0
+     - 0 and 0
+     - `release-01 <release-01.rst>`__
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68

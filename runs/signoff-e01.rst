@@ -50,4 +50,4 @@ a missing line, and each fails.
 The frozen check held ports, pins, pin order, outline, clock tree and logic
 against the base's routed DEF. DRC ran the kit's main rules only and density
 was not checked, as for the base. The release run of the revision
-(``--release``) was not made in this session.
+(``--release``) came later, in release-01.
