@@ -191,7 +191,28 @@ the block and of the chip add. The block's share is measured from its
 TopMetal1 pins to the cells and macros, and the figure of each routed pass is
 in runs/. The chip must keep its own drop, from its supply pads to the block's
 TopMetal1 pins, within 3% less the block's figure, so that the two together
-stay within 3%.
+stay within 3%. In release-01 the block's worst rail dropped 1.89 mV (0.16%)
+in both revisions, which leaves the chip 2.84%.
+
+Layout checks
+-------------
+
+Each revision's GDS, with the memories' layouts merged in, passed sign-off's
+LVS and its DRC with the kit's main rules in release-01; the memories are
+black boxes to both decks. The router's and sign-off's antenna checks pass,
+and the kit's antenna deck made strict (``make antenna-strict``: a diode that
+only a higher metal joins earns no credit) found no marker on either
+revision (run antenna-01). The kit's extra
+DRC rules found no marker on the base revision (run drc-01); they have not been
+run on the extended-life revision.
+
+The block carries no metal fill, and its density has not been checked. Fill
+and the density rules are left to the chip: the kit's fill script fills
+inside a seal ring, that is on the chip, and the kit's density rules count
+each layer's coverage over the whole chip and in local windows. The chip's
+fill has to treat the block's GDS as its own layout and fill the free area of
+each layer inside the block's outline, so that the windows there meet the
+rules too.
 
 Hand-off views
 --------------

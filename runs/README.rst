@@ -474,6 +474,11 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `release-01 <release-01.rst>`__
 
+Checks run on their own beside the flow runs: `drc-01 <drc-01.rst>`__ (the
+kit's extra DRC rules on the base revision), `antenna-01 <antenna-01.rst>`__
+(the strict antenna deck on both revisions) and `handoff-01 <handoff-01.rst>`__
+(hand-off views from sign-off's parasitics).
+
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
 yellow for one track over to red for ten and more, memories in grey), where 68

@@ -87,5 +87,5 @@ The project's own checks in the same command:
      - 9.342 m, 865,654
 
 A release of over 10,000 cells runs the kit's main DRC rules and leaves out
-its extra rules, and density is not checked; the README's Open items say
-how those and the strict antenna deck were run.
+its extra rules, and density is not checked; drc-01 ran the extra rules on
+the base, and antenna-01 the strict antenna deck on both revisions.

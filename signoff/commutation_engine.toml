@@ -69,6 +69,3 @@ name = [
 ]
 reason = "the kit's memory Liberty gives the A_DOUT load limit as 6.4e-14 in a library whose unit is the picofarad, a limit that no load meets; the flow reads run-time copies with 0.064 pF, and each output drives its read register at the pins"
 
-# the kit's extra rules are left out above 10,000 cells, as at a release
-[decks]
-extra_rules = false

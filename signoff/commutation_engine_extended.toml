@@ -78,10 +78,6 @@ name = [
 ]
 reason = "the kit's memory Liberty gives the A_DOUT load limit as 6.4e-14 in a library whose unit is the picofarad, a limit that no load meets; the flow reads run-time copies with 0.064 pF, and each output drives its read register at the pins"
 
-# the kit's extra rules are left out above 10,000 cells, as at a release
-[decks]
-extra_rules = false
-
 # the ECO adds, resizes and moves cells on the base's routed layout and keeps the rest
 [frozen]
 start = "$base/6_final.def"
