@@ -1,4 +1,4 @@
-include = "signoff/commutation_engine.limits.toml"
+include = "signoff/commutation_engine_extended.limits.toml"
 design = "design.json"
 # a flat block of about 115,000 cells and 9 mm2 of die
 patience = 3
@@ -19,10 +19,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# The revision's constraints are the base's with hold uncertainty 0.06 ns and a transition
-# limit of 0.8 ns (eco/constraints.patch). The locked limits hold the base's bars of 0.04
-# and 1.2 ns, which this file can't tighten: the slack and electrical checks judge the
-# revision against the values that its constraints set.
+# the constraints are the base's with hold uncertainty 0.06 ns and a transition limit of
+# 0.8 ns (eco/constraints.patch), the bars of the revision's own limits
 [[mode]]
 name = "func"
 sdc = ["$eco/constraints/func.sdc"]
