@@ -281,3 +281,270 @@ after 524 cycles, in scan mode, where Interface defines nothing at the ports.
 The proofs do not cover a random start state, 16 lanes or the whole block;
 that the store's read data feed only the streamer is read from the top level,
 not proved.
+
+Metal-fix revision
+------------------
+
+The metal-fix revision adds REFUSED_SEEN as bit 4 of STATUS (Interface,
+section Registers). The bit is decoded from the REFUSED counter and reads 1
+exactly while REFUSED is not 0, so no register is added. The revision is to be
+made on the routed base by a metal-only ECO, which connects spare gates already
+in the layout with Metal1 to Metal4, moves, adds and removes no cell, and
+leaves Metal5, TopVia1 and TopMetal1 as they are. The spares stand in islands
+of the kit's cells (inverters, NAND2 to NAND4, NOR2 to NOR4, AOI21, OAI21,
+MUX2, a buffer, one sg13g2_sdfrbp_1 scan flip-flop, and a tie-high and a
+tie-low cell that tie every spare input). The islands make up about 1% of the
+instances and are spread so that every point of the standard-cell area lies
+within about 150 um of one, with more beside the register bank, the ports and
+the tile scheduler. The gates are dont_touch. The spare flip-flops take the
+core clock tree, their reset is tied high and their data low, and they are
+stitched into the chains by location.
+
+The change and this first version of the spare-cell plan were reviewed before
+the RTL patch was written, from Interface (sections Update strobe, Register
+ring, Registers, Crossing and Resets), the plan and the description of the
+change. Cell positions come from the routed base (route-13), and drive figures
+from the kit's slow Liberty. The following cases hold without a fault. A
+clearing write performed in the cycle of a refusal leaves REFUSED at 1, so bit
+4 stays 1 by the counters' rule. A clearing write one cycle later clears both,
+and only a read performed in between shows the refusal. A write to REFUSED
+while it is 0 changes nothing. At 65,535 the counter stops and bit 4 stays 1
+until the next clear. A ring reset leaves REFUSED and bit 4 as they are, and a
+clearing write that it cuts is performed at most once, so firmware reads
+REFUSED again. A core reset clears both, and because ENABLE is 0 after it, the
+first strobe that the core counts afterwards is refused and sets bit 4, as
+``random_start`` expects (section Reset tests). A spare flip-flop stitched into
+a chain is shifted and captured like any other, so none is left off a chain.
+In route-13 the register bank's counters, the held request address and
+``ack_rdata[4]`` lie within about 270 x 120 um in the south-west region, so the
+change itself is short once islands stand beside it. The rows below are the
+faults and the unclear points. Nothing in the column "covered by" has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The fix connects spare gates already in the layout, but the signed-off
+       base (route-13, Release 1.0 on commit c99a532) holds no spare cell.
+       A metal-only change cannot be made on the layout that was released.
+     - high
+     - The base flow places the islands after global placement, and the base
+       flow, its sign-off, the extended-life ECO and the release are run again.
+       The metal-fix revision starts from that rebuilt base, and the figures
+       that quote route-13 and release-01 are replaced by the new runs'.
+     - a rebuilt base with its sign-off, equivalence proof and ``make
+       release``, to be run
+   * - M2
+     - At 1% of 118,189 instances, about 1,180 cells make about 84 islands of
+       the 14 listed cells. A greedy cover of route-13's placed logic on a
+       10 um grid needs about 176 islands to bring every cell within 150 um
+       in a straight line, and about 256 when the distance is taken along
+       Metal1 to Metal4 around the macros, which block those layers. The
+       121 um pair channels and the strips below the bank groups cost most.
+       These counts are estimates.
+     - medium
+     - Reach is measured as routed distance on Metal1 to Metal4, and each
+       pair channel and each region between macros gets its own islands.
+       Either an island shrinks to about 5 cells at 1%, or the budget becomes
+       about 2,500 to 3,600 cells (2.1 to 3.0%) and 33,000 to 48,000 um2,
+       which raises utilization from 58.3% by 0.4 to 0.5 points.
+     - the rebuilt base's placement (island count, longest routed distance to
+       an island, utilization), to be run
+   * - M3
+     - The 11 gates of an island have 29 inputs, and the flip-flop's data and
+       reset pins add 2. Shared between one tie-high and one tie-low net, one
+       of the two nets drives at least 16 pins, against the fanout limit of 8
+       that sign-off's electrical check holds on IHP.
+     - medium
+     - At most 8 inputs on a tie net, so four or five tie cells an island,
+       placed beside the gates that they tie.
+     - sign-off electrical on the rebuilt base, to be run
+   * - M4
+     - REFUSED not 0 is a 16-input OR, four NOR4 and a NAND4. STATUS was
+       constant 0 at bit 4, so no decoded STATUS read can be counted on in
+       the flat netlist, and the decode is built again from the held address
+       and direction (``u_ring_node.req_addr``, ``req_write``): two NOR4 and
+       a NAND4 that also takes address bit 3 and the OR. Joining the result
+       into the data of ``ack_rdata[4]`` takes an inverter and a NAND2. That
+       is 10 gates, six of them NOR4, where an island holds one NOR4, so the
+       change draws on six islands, or on three or four with 12 to 14 gates
+       when NOR2 and NOR3 share the inputs.
+     - medium
+     - The islands beside the register bank are sized from this change and
+       from a change that needs a register (M9). Within 100 um of the
+       counters they hold at least six NOR4, three NAND4, two NAND2, two
+       AOI21 and four inverters.
+     - the metal-fix ECO's list of the spares that it used, with their
+       distances, to be run
+   * - M5
+     - ``ack_rdata`` is a register with an enable. It is loaded only in the
+       cycle in which the core performs an access and is held while the
+       acknowledge is up (Plan, section Crossings). If the term for bit 4 is
+       joined after the enable's mux, at the D pin, bit 4 follows REFUSED
+       while the answer is held, since the address stays at 0x08 until the
+       request falls. A refusal or a clear while the ring side takes the
+       answer then changes it under the ring side. Sign-off's crossing check
+       does not judge data stability.
+     - high
+     - The term is joined into the data input of the enable's mux, so that it
+       is taken only in the cycle of the access. The equivalence proof
+       against the patched RTL rejects the other place.
+     - equivalence of the metal-fix netlist with the patched RTL, and
+       ``+test=refused_seen`` with a refusal and a clear while a STATUS answer
+       is held, to be run
+   * - M6
+     - At the slow corner a NOR4 of strength 1 reaches 1.2 ns of output
+       transition at about 0.044 pF, about 225 um of Metal3 at the flow's
+       0.18 fF/um, and 0.8 ns at about 0.028 pF, about 137 um. From an island
+       300 um away (0.058 pF) its output rises in about 1.5 ns. Two such legs
+       on a path cost about 2 ns, more than twice the block's worst setup
+       slack of +0.760 ns (signoff-04). A fix on a lane or scheduler path
+       therefore cannot use far islands, although this change's path from
+       the counter to ``ack_rdata`` has room.
+     - medium
+     - A stacked gate drives at most about 200 um, or 130 um in a revision
+       held to 0.8 ns, and a longer leg takes the island's buffer. The
+       metal-fix revision gets its own sign-off configuration with the base's
+       limits.
+     - sign-off slack and electrical on the metal-fix revision, to be run
+   * - M7
+     - Metal5 may not change, so no new wire can jump up to break a long run
+       on a lower layer, and the islands hold no antenna diode. A new net of
+       a few hundred microns on Metal2 or Metal3 into a spare gate's input
+       has no repair under the metal-only rule.
+     - medium
+     - Each island holds one or two sg13g2_antennanp, unconnected until a
+       fix needs one, and the metal fix's routes keep each lower-layer run
+       short.
+     - sign-off antenna and ``make antenna-strict`` on the metal-fix GDS, to
+       be run
+   * - M8
+     - The change names the metals that change and those that stay, but not
+       the vias. Via4 joins Metal4 to the Metal5 stripes and signal wires, so
+       a changed Via4 changes a mask above the fix. The chip fills the block
+       (Integration, section Layout checks), and a refill of Metal5 would
+       change that mask as well.
+     - medium
+     - The masks that may change are Metal1, Via1, Metal2, Via2, Metal3, Via3
+       and Metal4. Every other mask is held, Cont, Via4 and the fill on Metal5
+       and above included. The revision's sign-off configuration holds
+       ``base_layers`` and the layers Via4, Metal5, TopVia1 and TopMetal1 in
+       its frozen table, and Integration asks the chip to refill only Metal1
+       to Metal4.
+     - sign-off frozen check of the metal-fix revision, to be run
+   * - M9
+     - A change that needs a register uses an island's flip-flop. Its reset
+       pin is tied high, so a register that the core reset must clear needs
+       a wire from a leaf of the core reset tree, whose recovery path was the
+       worst setup path of signoff-03. Its clock comes from whichever leaf the
+       tree gave it, and at the slow corner the leaves spread over 0.687 ns
+       (signoff-04). A spare flip-flop beside registers on a gated branch can
+       then miss hold against them, and no hold cell can be added. A register
+       that holds its value also needs the island's only MUX2 or AOI21.
+     - medium
+     - Each spare flip-flop takes the clock branch of the nearest registers,
+       each island keeps an inverter pair for hold, and the reset tree's
+       leaves near the register bank keep room for one more load. Scan needs
+       nothing more, since the flip-flop is already in its chain.
+     - a trial ECO on the rebuilt base that makes REFUSED_SEEN a register set
+       by a refusal and cleared by a write to REFUSED, with sign-off slack and
+       the scan flush, to be run
+   * - M10
+     - Every spare flip-flop is clocked by ``clk``. A fix in the ring node
+       that needs a register would move one to ``ring_clk`` and leave it in a
+       core chain, and no chain may cross a domain (Plan, section Scan and
+       clock gating).
+     - low
+     - Two spare flip-flops on ``ring_clk`` beside the ring node, stitched
+       into chain 16.
+     - the scan flush on the rebuilt base, to be run
+   * - M11
+     - An unused spare gate has tied inputs and no load, so none of its
+       stuck-at faults can be detected. With the flip-flop's tied data and
+       reset and the tie cells, that is about 90 faults an island and 16,000
+       to 23,000 for 176 to 256 islands. The block has no fault count, so the
+       loss shows nowhere.
+     - low
+     - A fault count of the block lists the spares' faults as tied and
+       untestable. A spare that a fix uses becomes testable through the scan
+       flip-flops around it.
+     - a fault count of the rebuilt base, to be run
+   * - M12
+     - Update strobe says that a strobe that fails a condition is refused and
+       counted, and ENABLE is 0 in reset. A strobe while the core is in reset
+       is neither accepted nor counted, because every counter is held clear,
+       and the specification says neither that nor at which edge after
+       ``rst_n`` rises a strobe is first counted. ``random_start`` expects a
+       strobe at the first edge at which ``mover_ready`` is high to be
+       counted. Firmware that polls bit 4 cannot tell a strobe lost in reset
+       from none.
+     - medium
+     - Update strobe gives the last edge after ``rst_n`` rises at which a
+       strobe is ignored without a count, taken from the RTL, and says that
+       the next one is refused for ENABLE = 0 and counted, so bit 4 reads 1
+       from the edge after its cycle.
+     - ``+test=refused_seen`` with a strobe at each edge from the first at
+       which ``rst_n`` is seen low to the fifth at which it is seen high, to
+       be run
+   * - M13
+     - Register ring says only that a read returns the register's value. The
+       answer is loaded in the cycle in which the core performs the access,
+       which the ring side cannot see. A strobe at the pin in cycle c is
+       counted at the edge that ends cycle c + 1, so a read performed in
+       c + 1 or earlier returns bit 4 as 0 and one performed in c + 2 or later
+       returns 1. Firmware that looks for a refusal soon after a strobe has no
+       rule to wait by.
+     - low
+     - Register ring says that a read returns the register's value in the
+       cycle in which the core performs it, and Registers gives c + 2 as the
+       first such cycle that shows a refusal of a strobe at the pin in cycle
+       c.
+     - ``+test=refused_seen`` with a STATUS read performed in each cycle from
+       c - 1 to c + 3, to be run
+   * - M14
+     - STATUS and REFUSED are two accesses some microseconds apart. Bit 4 at
+       0 and then REFUSED above 0 follows from a refusal between them. Bit 4
+       at 1 and then REFUSED at 0 follows only from a clearing write or a core
+       reset between them, and with one host on the ring the write can only
+       be the host's own. The specification says neither, and firmware can
+       take such a pair for a fault.
+     - low
+     - Registers says that the two registers are read in different cycles,
+       names the pairs that can occur and their causes, and gives ENABLE read
+       as 0, where firmware had set it, as the sign of a core reset between
+       the reads.
+     - ``+test=refused_seen`` with a refusal and a core reset between the two
+       reads, to be run
+   * - M15
+     - The base and extended-life revisions read bit 4 as 0, which in the
+       metal-fix revision means that no strobe was refused. INFO holds only
+       the lane and mover counts, so firmware cannot tell which revision it
+       runs on, and firmware that polls bit 4 misses every refusal on the
+       other two.
+     - medium
+     - INFO bit 16 reads 1 in the metal-fix revision, for about four more
+       spare gates that share the address decode of M4. Otherwise Registers
+       tells firmware to read REFUSED, which every revision has, wherever it
+       cannot learn the revision from the chip.
+     - ``+test=refused_seen`` reads INFO, and a base run reads STATUS bit 4
+       and INFO bit 16 as 0 after a refusal, to be run
+   * - M16
+     - The fix is made on the base only, so the extended-life revision has no
+       REFUSED_SEEN, and Interface does not say whether a part with both is
+       planned. On the extended-life database the same fix would be a second
+       ECO after the timing ECO, held to 0.8 ns and 60 ps, where a stacked
+       gate of strength 1 drives at most about 137 um.
+     - medium
+     - The plan names the revisions that are delivered. A part with both
+       changes, if one is planned, gets its metal ECO on the extended-life
+       database, with that revision's limits and a sign-off configuration of
+       its own.
+     - the plan's list of revisions, and that revision's ECO and sign-off if
+       it is planned, to be run

@@ -445,6 +445,17 @@ refusal leaves REFUSED at 1, by the counters' rule, so REFUSED_SEEN stays 1.
 REFUSED stops at 65,535 and never wraps to 0, so REFUSED_SEEN does not drop
 while refusals go on. The base and extended-life revisions read bit 4 as 0.
 
+A read returns the register's value in the cycle in which the core performs
+the access. A strobe that is sampled at the end of cycle c and refused is
+therefore seen by a read performed in cycle c + 2 or later, and not by one
+performed earlier. After a core reset, a strobe is counted from the edge at
+which ``mover_ready`` first rises, and one sampled before that edge is lost
+with the reset. STATUS and REFUSED are read by separate accesses, so a refusal
+between them can give REFUSED_SEEN at 0 and then REFUSED above 0. REFUSED_SEEN
+at 1 followed by REFUSED at 0 means that a clearing write or a core reset came
+between the two reads. Firmware that must run on every revision reads REFUSED,
+which all revisions have, since INFO does not tell the revisions apart.
+
 Crossing
 ~~~~~~~~
 
