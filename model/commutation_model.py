@@ -25,6 +25,10 @@ DISCARDED = 0x14
 LATENCY = 0x18
 REGISTERS = (INFO, CONTROL, STATUS, UPDATES, REFUSED, DISCARDED, LATENCY)
 WRITABLE = (CONTROL, UPDATES, REFUSED, DISCARDED)
+REFUSED_SEEN = 1 << 4
+
+# STATUS bit 4, REFUSED_SEEN, exists in the metal-fix revision alone
+REVISIONS = ("base", "extended", "metal_fix")
 
 OP_END = 0
 OP_BEAT = 1
@@ -75,6 +79,13 @@ class Mover:
     mx: int = 0
     my: int = 0
     mz: int = 0
+
+
+def count(value, event, cleared=False):
+    # a clearing write in the cycle of an event leaves the event counted
+    if cleared:
+        return 1 if event else 0
+    return min(COUNTER_MAX, value + 1) if event else value
 
 
 def signed16(value):
@@ -293,8 +304,12 @@ class Case:
     # meet the end of a walk, a frame that may or may not have streamed)
     # raise CaseError, so that a case never carries a guessed expectation.
 
-    def __init__(self, name, table):
+    def __init__(self, name, table, revision="base"):
+        if revision not in REVISIONS:
+            raise CaseError(f"{name}: unknown revision {revision}")
         self.name = name
+        self.revision = revision
+        self.replayable = True
         self.base_table = list(table)
         self.table = list(table)
         self.lines = []
@@ -356,7 +371,7 @@ class Case:
     # mover port
 
     def _count_discard(self):
-        self.discarded = min(COUNTER_MAX, self.discarded + 1)
+        self.discarded = count(self.discarded, True)
 
     def _fault(self, last):
         self._count_discard()
@@ -476,7 +491,7 @@ class Case:
 
     # update strobe
 
-    def _strobe(self):
+    def _strobe(self, cleared=None):
         running = self._walk_running()
         frame_busy = False
         if len(self.busy) == 2:
@@ -506,9 +521,8 @@ class Case:
             self.walk = {"early": self.early, "late": self.late, "s16": s16, "s8": s8}
             self.walked = True
             self.credit = None
-            self.updates = min(COUNTER_MAX, self.updates + 1)
-        else:
-            self.refused = min(COUNTER_MAX, self.refused + 1)
+        self.updates = count(self.updates, accepted, cleared == UPDATES)
+        self.refused = count(self.refused, not accepted, cleared == REFUSED)
         self.collecting = {}
         return outcome
 
@@ -558,6 +572,8 @@ class Case:
             value |= 0xC
         elif self.busy:
             known &= ~0xC
+        if self.revision == "metal_fix" and self.refused:
+            value |= REFUSED_SEEN
         return value, known
 
     # operations
@@ -583,6 +599,35 @@ class Case:
         self._advance(1, 2)
         self._emit_strobe(outcome, False, expect)
         return outcome
+
+    def strobe_with_clear(self, address, expect=None):
+        # A write that clears UPDATES or REFUSED in the cycle in which the strobe is acted on. The case
+        # format cannot put a ring access on a given cycle, so a case with one serves the model's tests.
+        if address not in (UPDATES, REFUSED):
+            raise CaseError(f"{self.name}: a strobe clears UPDATES or REFUSED, not {address:#x}")
+        self.replayable = False
+        outcome = self._strobe(cleared=address)
+        self._advance(1, 2)
+        if expect is not None and expect != outcome["accepted"]:
+            raise CaseError(f"{self.name}: strobe with a clear of {address:#x} is "
+                            f"{'accepted' if outcome['accepted'] else 'refused'}")
+        return outcome
+
+    def core_reset(self):
+        # the case format has no reset operation either; the table survives
+        self.replayable = False
+        self.enable = 0
+        self.collecting = {}
+        self.port = "reset"
+        self.packet = None
+        self.load_open = False
+        self.updates = self.refused = self.discarded = 0
+        self.discard_pending = self.discard_unknown = False
+        self.walk = None
+        self.walked = False
+        self.busy = []
+        self.credit = 0 if self.ready == READY_HIGH else None
+        self._advance(8, 8)
 
     def wait_walk(self):
         self._emit(OP_WAIT_WALK)
@@ -691,6 +736,8 @@ class Case:
     # output
 
     def write(self, folder):
+        if not self.replayable:
+            raise CaseError(f"{self.name}: a core reset or a strobe with a clear has no operation to replay")
         folder = Path(folder)
         folder.mkdir(parents=True, exist_ok=True)
         with open(folder / "table.hex", "w") as handle:

@@ -3,8 +3,8 @@ import random
 import pytest
 
 import commutation_model as model
-from commutation_model import (CONTROL, DISCARDED, REFUSED, STATUS, UPDATES, Case, CaseError,
-                               Mover)
+from commutation_model import (CONTROL, DISCARDED, FULL, REFUSED, REFUSED_SEEN, STATUS, UPDATES, Case,
+                               CaseError, Mover)
 
 ZERO_TABLE = [(0, 0, 0, 0)] * model.ENTRIES
 
@@ -296,3 +296,146 @@ def test_load_against_short_walk_is_undecided():
     case.write_reg(CONTROL, 0)
     with pytest.raises(CaseError):
         case.load_table()
+
+
+# REFUSED_SEEN, STATUS bit 4 of the metal-fix revision
+
+def metal_fix_case():
+    case = Case("unit", ZERO_TABLE, revision="metal_fix")
+    case.start()
+    return case
+
+
+def refuse(case):
+    case.write_reg(CONTROL, 0)
+    assert not case.strobe()["accepted"]
+
+
+def test_counter_rule():
+    assert model.count(7, True) == 8
+    assert model.count(7, False) == 7
+    assert model.count(7, True, cleared=True) == 1
+    assert model.count(7, False, cleared=True) == 0
+    assert model.count(model.COUNTER_MAX, True) == model.COUNTER_MAX
+
+
+def test_refused_seen_reads_0_after_reset():
+    case = Case("unit", ZERO_TABLE, revision="metal_fix")
+    case.read_reg(STATUS, expect=0)
+    case.start()
+    case.read_reg(STATUS, expect=0)
+
+
+def test_refused_seen_from_the_access_after_a_refusal():
+    case = metal_fix_case()
+    refuse(case)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+    assert case.lines[-1] == model.op_line(model.OP_READ_REG, 0, STATUS, FULL << 32 | REFUSED_SEEN)
+    case.read_reg(STATUS, mask=REFUSED_SEEN, expect=REFUSED_SEEN)
+    case.read_reg(REFUSED, expect=1)
+
+
+def test_refused_seen_beside_other_status_bits():
+    case = metal_fix_case()
+    case.write_reg(CONTROL, 0)
+    case.beat(model.load_header(100, 2))
+    case.beat(model.table_word((1, 2, 3, 4)))
+    case.write_reg(CONTROL, 1)
+    case.strobe(expect=False)
+    case.read_reg(STATUS, expect=REFUSED_SEEN | 2)
+    case.beat(model.table_word((5, 6, 7, 8)), last=True)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+
+
+def test_refused_seen_cleared_by_a_write_to_refused_alone():
+    case = metal_fix_case()
+    refuse(case)
+    case.write_reg(UPDATES, 0)
+    case.write_reg(DISCARDED, FULL)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+    case.write_reg(REFUSED, 0x1234)
+    case.read_reg(STATUS, expect=0)
+    case.read_reg(REFUSED, expect=0)
+
+
+def test_refused_seen_not_set_by_other_counters():
+    case = metal_fix_case()
+    case.beat(3 << 60, last=True)
+    assert case.strobe()["accepted"]
+    case.wait_idle()
+    case.read_reg(DISCARDED, expect=1)
+    case.read_reg(UPDATES, expect=1)
+    case.read_reg(STATUS, expect=0)
+
+
+def test_write_in_the_refusal_cycle_leaves_refused_seen():
+    case = metal_fix_case()
+    refuse(case)
+    refuse(case)
+    case.strobe_with_clear(REFUSED, expect=False)
+    case.read_reg(REFUSED, expect=1)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+
+    # an accepted strobe leaves nothing to count
+    case.write_reg(CONTROL, 1)
+    case.strobe_with_clear(REFUSED, expect=True)
+    case.read_reg(REFUSED, expect=0)
+    case.read_reg(STATUS, mask=REFUSED_SEEN, expect=0)
+    with pytest.raises(CaseError):
+        case.write("unused")
+
+
+def test_clear_of_updates_in_the_refusal_cycle_leaves_refused_seen():
+    case = metal_fix_case()
+    case.strobe(expect=True)
+    case.wait_idle()
+    case.write_reg(CONTROL, 0)
+    case.strobe_with_clear(UPDATES, expect=False)
+    case.read_reg(UPDATES, expect=0)
+    case.read_reg(REFUSED, expect=1)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+    with pytest.raises(CaseError):
+        case.strobe_with_clear(DISCARDED)
+
+
+def test_refused_seen_cleared_by_the_core_reset():
+    case = metal_fix_case()
+    refuse(case)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+    case.core_reset()
+    case.read_reg(STATUS, expect=0)
+    case.read_reg(REFUSED, expect=0)
+    case.read_reg(CONTROL, expect=0)
+    with pytest.raises(CaseError):
+        case.write("unused")
+
+    # the discard after reset ends at the first mover_last, and refusals count again
+    case.marker()
+    assert not case.strobe()["accepted"]
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+
+
+def test_refused_saturates_and_refused_seen_stays():
+    case = metal_fix_case()
+    refuse(case)
+    for _ in range(model.COUNTER_MAX):
+        case.strobe(expect=False)
+        assert case.refused != 0
+    case.read_reg(REFUSED, expect=model.COUNTER_MAX)
+    case.read_reg(STATUS, expect=REFUSED_SEEN)
+
+
+@pytest.mark.parametrize("revision", ["base", "extended"])
+def test_other_revisions_read_bit_4_as_0(revision):
+    case = Case("unit", ZERO_TABLE, revision=revision)
+    case.start()
+    refuse(case)
+    case.read_reg(REFUSED, expect=1)
+    case.read_reg(STATUS, expect=0)
+    case.strobe_with_clear(REFUSED, expect=False)
+    case.read_reg(STATUS, expect=0)
+
+
+def test_unknown_revision():
+    with pytest.raises(CaseError):
+        Case("unit", ZERO_TABLE, revision="metal-fix")
