@@ -709,6 +709,148 @@ lengths are in the runs record.
 Clock gates are sg13g2_slgcp_1 behind ``clock_gate``, with their test enable
 on ``scan_en``, so every gated clock runs during shift.
 
+Spare cells and decoupling
+--------------------------
+
+The base revision carries spare cells for metal-only changes and decoupling
+cells in its free sites. Both are placed by the flow, so every rebuild has them
+in the same places, and neither changes the outline, pins, grid or floorplan.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in islands of abutting cells, two or three rows high. Every
+island holds one scan flip-flop of the design's own type and the gates that a
+late change to control or register logic needs. The islands beside the control
+units and the ports add wide gates and a second flip-flop, and those beside the
+register bank and the ring node a second set of wide gates for status decodes.
+Every gate input and the flip-flop's D are tied low and its RESET_B high, at
+most 8 loads a tie cell, as the kit's fanout limit asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - placed
+     - cells
+   * - grid
+     - on a hexagonal lattice over the cell area, and where coverage needs one
+     - sg13g2_sdfrbpq_1, sg13g2_mux2_1, sg13g2_a21oi_1, sg13g2_o21ai_1,
+       sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1, sg13g2_buf_2, two
+       sg13g2_tielo and one sg13g2_tiehi (11)
+   * - control
+     - two beside ``u_tile_scheduler``, one beside ``u_mover_port``, one above
+       the mover port's pins and three above the set-point port's
+     - a grid island's gates with a second sg13g2_sdfrbpq_1, sg13g2_nand4_1,
+       sg13g2_nor4_1, sg13g2_nand3_1, sg13g2_nor3_1 and sg13g2_inv_1, four
+       sg13g2_tielo and one sg13g2_tiehi (19)
+   * - register
+     - two beside ``u_register_bank`` and one beside ``u_ring_node``
+     - a control island's with a second sg13g2_nand4_1 and sg13g2_nor4_1 and a
+       fifth sg13g2_tielo (22)
+
+A hexagonal lattice of pitch p covers the plane within p / sqrt(3), against
+p / sqrt(2) for a square one. The pitch is 250 um, which covers within 144 um.
+A lattice point that falls on a memory, its halo or a soft blockage moves to
+the nearest free place within 130 um, or is dropped, and a point within 120 um
+of an island already placed is dropped. The memories cut the cell area into
+channels, so islands are then added where the cell area lies farthest from any
+island, until every point of the rows outside the soft blockages is within
+150 um of one. In the base revision that gives 10 control and register
+islands, 147 on the lattice and 14 added, 171 in all with 1,970 cells
+(1.6% of the 121,016 placed cells, 27,073 um2 or 1.3% of the cell area), and a
+farthest point 149.7 um from an island (runs, record spares-01). The wiring
+corridors and passages, which hold no logic, lie up to 198 um from one. The
+lattice alone would need fewer cells, but the bank and store channels need
+islands of their own, and three ties in every island follow from the fanout
+limit.
+
+The islands are made in the placement stage right after the first global
+placement, before the scan chains are stitched. Their cells are placed on legal
+sites, abutting, and fixed, so that later placement and repair leave them
+where they are. An island that lies in a memory's pin fence joins that fence.
+The gates, the ties and the tie nets are dont_touch, so repair never removes,
+resizes or buffers them, and the tie sharing leaves the spares' own ties alone.
+The flip-flops are not dont_touch, since the clock tree builder stops at a
+dont_touch sink. Their clock pin is on ``clk`` ahead of the clock gates, so
+the tree builder clocks them from a leaf of the ungated tree, and their scan
+enable is on ``scan_en``. They are stitched into the 16 core chains by
+location like every other flip-flop, which lengthens the chains to 865 and
+866.
+
+Every spare is named ``spare_ISLAND_KIND_N``, for example
+``spare_register_bank_0_nand4_1``, where KIND is the cell's function without
+its drive. The tie nets are ``spare_ISLAND_low_N`` and
+``spare_ISLAND_high_N``. The placement stage writes the island list, with each
+island's place, fence and tie nets and each cell's master, place, orientation
+and connections, into the flow's reports as 3_spare_cells.txt. The floorplan
+check holds the placed and the routed layout to that list: every spare
+present, of the same master, fixed at the same place and orientation, with its
+inputs on its own tie nets.
+
+A change takes a spare by lifting its dont_touch, moving its inputs from the
+tie nets to the change's nets and connecting its output. A spare flip-flop
+already has its clock from the tree. For a register with a reset, its RESET_B
+moves from the island's tie-high net to the net that resets the nearest core
+register, which carries the core's synchronized reset after the test-mode
+bypass. Its scan connections stay, so the chain and the scan test are
+unchanged. A flip-flop that must run on a gated clock or on ``ring_clk`` is a
+clock change instead, and one moved to ``ring_clk`` must also leave its core
+chain.
+
+Decoupling
+~~~~~~~~~~
+
+The workload's power is P = 138.6 mW at V = 1.2 V and f = 125 MHz (runs,
+record release-01), so each cycle draws Q = P / (V f) = 0.924 nC. The clock
+network, which is 36% of that power in sign-off's breakdown (51.0 of 140.7 mW
+in spares-01), switches within a few hundred picoseconds of each rising edge,
+faster than the package and the chip's supply can follow. The local
+decoupling is taken to supply that share alone, 0.333 nC, while the logic's
+charge spreads over the cycle and comes through the grid. The droop allowed
+for it is 60 mV (5%), which with the specification's 3% of static drop keeps
+the cells above the slow corner's 1.08 V and leaves 2% to the chip's supply.
+That asks for C = 0.36 Q / 60 mV = 5.54 nF. The intrinsic capacitance of the
+quiet logic is not counted, which is margin.
+
+The decoupling cells are sg13g2_decap_8 and sg13g2_decap_4. An ngspice
+small-signal measurement of the kit's SPICE netlist of each cell, with the
+typical lv models at 1.2 V and 27 C, gives 35.5 fF and 17.9 fF. Their gate
+area times the oxide capacitance of the lv model card (2.24 nm nMOS and
+1.97 nm pMOS oxide) gives 47.9 fF and 24.0 fF, an upper bound that leaves out
+the inversion layer and the gate depletion. The flow uses the measured values.
+
+The cells go into the free sites in the routing stage, after global routing
+and its repair and before detailed routing, since placed after routing they
+break the kit's rule M1.b. The free stretches of every row whose middle lies
+within 10 to 20 um of a clock buffer, inverter or gate, or of a memory, are
+filled first and whole. The rest of the target is spread evenly over the
+other stretches, so that each keeps free sites for antenna diodes and the
+cells of a later change. Fill cells take what is left after detailed routing.
+In the base revision the free sites would hold 8.74 nF, 3.35 nF of it beside
+the clock tree and the memories, so the whole 5.54 nF is placed, as 144,401
+sg13g2_decap_8 and 23,115 sg13g2_decap_4 cells. Their Liberty leakage at the
+typical corner, 0.12 mW, is part of the power that sign-off reports.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization counts the spare cells, because they are standard cells, and
+leaves out the decoupling cells with the fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - without spare cells
+     - with spare cells
+   * - placed
+     - 56.24%
+     - 56.54%
+   * - routed
+     - 58.41%
+     - 58.72%
+
 Extended-life revision
 ----------------------
 

@@ -19,6 +19,8 @@ CORE_CHAINS = 16
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = {"Metal2", "Metal3"}
 MANUFACTURING_GRID = 0.005
+SPARE_PREFIX = "spare_"
+ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
 def bus(name, width):
@@ -193,6 +195,7 @@ def check_utilization(check, design, sizes, core, low, high):
     dbu = design["dbu"]
     cells = 0.0
     memories = 0.0
+    spares = 0.0
     for name, component in design["components"].items():
         master = component[0]
         if master not in sizes:
@@ -203,10 +206,14 @@ def check_utilization(check, design, sizes, core, low, high):
             memories += width * height
         elif not NOT_COUNTED.match(master):
             cells += width * height
+            if plain(name).startswith(SPARE_PREFIX):
+                spares += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cells + memories) / core_area
     check.note(f"cells {cells / 1e6:.3f} mm2, memories {memories / 1e6:.3f} mm2, "
                f"core {core_area / 1e6:.3f} mm2, utilization {utilization:.1f}%")
+    check.note(f"spare cells {spares / 1e6:.4f} mm2, utilization without them "
+               f"{100.0 * (cells - spares + memories) / core_area:.2f}%, with them {utilization:.2f}%")
     if not low <= utilization <= high:
         check.fail(f"utilization {utilization:.1f}% is outside {low:.0f} to {high:.0f}%")
     rows = design["rows"]
@@ -432,6 +439,56 @@ def trace_chains(check, design, balance):
     check.note("chain lengths: " + " ".join(f"{index}:{length}" for index, length in sorted(lengths.items())))
 
 
+def read_spares(path):
+    spares = {}
+    for line in open(path):
+        words = line.split()
+        if len(words) < 5 or not words[0].startswith(SPARE_PREFIX):
+            continue
+        try:
+            x, y = float(words[2]), float(words[3])
+        except ValueError:
+            raise ValueError(f"{path}: unreadable line: {line.strip()}")
+        connections = dict(word.split("=", 1) for word in words[5:] if "=" in word)
+        spares[words[0]] = (words[1], x, y, words[4], connections)
+    if not spares:
+        raise ValueError(f"{path} lists no spare cells")
+    return spares
+
+
+# every spare stays as the placement stage made it: same master, place and orientation,
+# fixed, and its inputs on its island's own tie nets
+def check_spares(check, design, spares):
+    dbu = design["dbu"]
+    components = {plain(name): component for name, component in design["components"].items()}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            net_of[(plain(instance), pin)] = plain(net)
+    for name, (master, x, y, orientation, connections) in spares.items():
+        component = components.get(name)
+        if component is None:
+            check.fail(f"spare {name} is missing", "spare missing")
+            continue
+        found_master, status, found_x, found_y, found_orientation = component
+        if found_master != master:
+            check.fail(f"spare {name} is a {found_master}, listed as {master}", "spare master")
+        if (found_x, found_y) != (round(x * dbu), round(y * dbu)) \
+                or found_orientation != ORIENTATIONS.get(orientation, orientation):
+            check.fail(f"spare {name} stands at ({found_x / dbu}, {found_y / dbu}) {found_orientation}, "
+                       f"listed at ({x}, {y}) {orientation}", "spare moved")
+        if status != "FIXED":
+            check.fail(f"spare {name} is {status}, not fixed", "spare status")
+        for pin, net in connections.items():
+            if net.startswith(SPARE_PREFIX) and net_of.get((name, pin)) != net:
+                check.fail(f"spare {name} pin {pin} is on {net_of.get((name, pin))}, listed on {net}",
+                           "spare tie")
+    extra = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in spares)
+    if extra:
+        check.fail(f"{len(extra)} spare cells are not on the island list, such as {extra[0]}")
+    check.note(f"{len(spares)} spare cells checked against the island list")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -442,6 +499,9 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, default=(50.0, 58.0), metavar=("LOW", "HIGH"),
                         help="range of placed cells and memories over the core, in percent")
     parser.add_argument("--balance", type=int, default=3, help="largest difference between core chain lengths")
+    parser.add_argument("--spares", help="island list of the placement stage, to hold the spare cells to")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="check the spare cells and report utilization only, as on the routed DEF")
     args = parser.parse_args()
 
     check = Check()
@@ -451,20 +511,29 @@ def main():
                 ["sg13g2_stdcell.lef"] + [master + ".lef" for master in MEMORIES]]
         sizes = read_lef_sizes(lefs)
         design = read_def(args.def_file)
+        spares = read_spares(args.spares) if args.spares else None
     except (OSError, ValueError) as error:
         print(f"FLOORPLAN CHECK FAIL: cannot read the inputs: {error}")
         return 1
 
+    if args.spares_only and spares is None:
+        check.fail("--spares-only needs the island list (--spares)")
     core = check_outline(check, config)
-    check_layers(check, config, design)
-    if core:
-        check_utilization(check, design, sizes, core, *args.utilization)
-    halo = float(config.get("MACRO_PLACE_HALO", "0").split()[0])
-    if halo <= 0:
-        check.fail("flow/config.mk sets no memory keep-out (MACRO_PLACE_HALO)")
-    check_memories(check, design, sizes, halo)
-    check_pins(check, design)
-    trace_chains(check, design, args.balance)
+    if args.spares_only:
+        if core:
+            check_utilization(check, design, sizes, core, 0.0, 100.0)
+    else:
+        check_layers(check, config, design)
+        if core:
+            check_utilization(check, design, sizes, core, *args.utilization)
+        halo = float(config.get("MACRO_PLACE_HALO", "0").split()[0])
+        if halo <= 0:
+            check.fail("flow/config.mk sets no memory keep-out (MACRO_PLACE_HALO)")
+        check_memories(check, design, sizes, halo)
+        check_pins(check, design)
+        trace_chains(check, design, args.balance)
+    if spares is not None:
+        check_spares(check, design, spares)
 
     for note in check.notes:
         print(f"note: {note}")

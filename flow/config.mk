@@ -85,4 +85,5 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # routing
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -26,5 +26,6 @@ proc cluster_loads {loads size} {
     [cluster_loads [lrange $sorted $half end] $size]]
 }
 
+source [file join $::env(FLOW_DIR) spares.tcl]
 source [file join $::env(FLOW_DIR) scan_stitch.tcl]
 source [file join $::env(FLOW_DIR) ties.tcl]

@@ -23,9 +23,9 @@ $(FLOW_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_MEMORY_LIBS) \
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pin_registers.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/first_placement.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/first_placement.tcl flow/spares.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pin_cells.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
-ROUTE_INPUTS = flow/post_global_route.tcl
+ROUTE_INPUTS = flow/post_global_route.tcl flow/decap.tcl
 FINAL_INPUTS =
 
 # a stage runs when its stamp differs from the saved one, and starts from the
@@ -56,14 +56,20 @@ $(eval $(call flow_stage,final,route,$(FINAL_INPUTS),do-final do-gds))
 global-route: cts
 	$(ORFS) do-5_1_grt
 
+SPARE_LIST := $(FLOW_REPORTS)/3_spare_cells.txt
+
 .PHONY: check-floorplan
 check-floorplan: place
-	$(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk
+	$(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --config flow/config.mk \
+	  --spares $(SPARE_LIST)
 
 # pictures come from OpenROAD's viewer, which reads the layout as DEF
+# the spare cells of the routed layout are held to the placement stage's island list
 .PHONY: check-route
 check-route: final
 	$(FLOW_PYTHON) flow/check_route.py --logs $(FLOW_WORK)/logs/ihp-sg13g2/commutation_engine/base
+	$(FLOW_PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/6_final.def --config flow/config.mk \
+	  --spares $(SPARE_LIST) --spares-only
 
 .PHONY: layout-images
 layout-images: congestion

@@ -6,10 +6,15 @@ foreach lib $::env(LIBERTY) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(FIGURES)].spef
-write_spef $spef
-read_spef $spef
+# sign-off's own parasitics of the corner where given, else the flow's extraction at nominal
+if {[info exists ::env(RUN_SPEF)] && $::env(RUN_SPEF) ne ""} {
+  read_spef $::env(RUN_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(FIGURES)].spef
+  write_spef $spef
+  read_spef $spef
+}
 set_propagated_clock [all_clocks]
 
 set out [open $::env(FIGURES) w]

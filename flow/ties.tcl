@@ -10,7 +10,7 @@ foreach {master pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set loads {}
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master || [$inst getGroup] ne "NULL"} {
+    if {[[$inst getMaster] getName] ne $master || [$inst getGroup] ne "NULL" || [$inst isDoNotTouch]} {
       continue
     }
     set net [[$inst findITerm $pin] getNet]
