@@ -24,19 +24,20 @@ def statements(lines):
         raise DefError("statement without its closing ';': " + " ".join(text)[:80])
 
 
-def read_def(path):
+def read_def(path, spare):
     sections = {"COMPONENTS": [], "SPECIALNETS": []}
     declared = {}
     rows = []
     units = None
     current = None
+    nets = NetReader(path, spare)
     with open(path) as file:
         for line in file:
             words = line.split()
             if not words:
                 continue
             if current is None:
-                if words[0] in sections:
+                if words[0] in sections or words[0] == "NETS":
                     current = words[0]
                     declared[current] = int(words[1]) if words[1:2] and words[1].isdigit() else None
                 elif words[0] == "ROW":
@@ -45,13 +46,21 @@ def read_def(path):
                     units = int(words[3])
                 continue
             if words[:2] == ["END", current]:
-                sections[current].append(None)
+                if current == "NETS":
+                    nets.finish()
+                else:
+                    sections[current].append(None)
                 current = None
                 continue
-            sections[current].append(line)
+            if current == "NETS":
+                nets.read(words)
+            else:
+                sections[current].append(line)
     for name, lines in sections.items():
         if not lines or lines[-1] is not None:
             raise DefError(f"{path}: no complete {name} section")
+    if not nets.finished:
+        raise DefError(f"{path}: no complete NETS section")
     if units is None or not rows:
         raise DefError(f"{path}: no UNITS or ROW statements")
     found = {
@@ -59,11 +68,66 @@ def read_def(path):
         "site": row_step(path, rows),
         "components": components(path, sections["COMPONENTS"][:-1]),
         "grid": special_wiring(path, sections["SPECIALNETS"][:-1]),
+        "spare_nets": nets.kept,
     }
-    for name, key in (("COMPONENTS", "components"), ("SPECIALNETS", "grid")):
-        if declared[name] != len(found[key]):
-            raise DefError(f"{path}: {name} declares {declared[name]} entries and holds {len(found[key])}")
+    counts = {"COMPONENTS": len(found["components"]), "SPECIALNETS": len(found["grid"]), "NETS": nets.count}
+    for name, count in counts.items():
+        if declared[name] != count:
+            raise DefError(f"{path}: {name} declares {declared[name]} entries and holds {count}")
     return found
+
+
+class NetReader:
+    """Keeps the pins of each net that joins a spare cell; the wiring is skipped."""
+
+    def __init__(self, path, spare):
+        self.path = path
+        self.spare = spare
+        self.count = 0
+        self.kept = {}
+        self.name = None
+        self.pins = []
+        self.open_pin = None
+        self.finished = False
+
+    def read(self, words):
+        if words[0] == "-":
+            if self.name is not None:
+                raise DefError(f"{self.path}: net {self.name} has no end to its pins")
+            if len(words) < 2:
+                raise DefError(f"{self.path}: net without a name")
+            self.count += 1
+            self.name = words[1]
+            self.pins = []
+            words = words[2:]
+        if self.name is None:
+            return
+        for word in words:
+            if self.open_pin is not None:
+                if word == ")":
+                    if len(self.open_pin) < 2:
+                        raise DefError(f"{self.path}: unreadable pin of net {self.name}")
+                    self.pins.append((self.open_pin[0], self.open_pin[1]))
+                    self.open_pin = None
+                else:
+                    self.open_pin.append(word)
+            elif word == "(":
+                self.open_pin = []
+            elif word == "+" or word.endswith(";"):
+                self.close()
+                return
+            else:
+                raise DefError(f"{self.path}: unreadable pins of net {self.name}: {' '.join(words)[:80]}")
+
+    def close(self):
+        if any(self.spare.match(cell) for cell, _ in self.pins):
+            self.kept[self.name] = frozenset(self.pins)
+        self.name = None
+
+    def finish(self):
+        if self.name is not None or self.open_pin is not None:
+            raise DefError(f"{self.path}: NETS ends inside the pins of a net")
+        self.finished = True
 
 
 def row_step(path, rows):
@@ -93,7 +157,7 @@ def components(path, lines):
         location = (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None
         if name in found:
             raise DefError(f"{path}: component {name} given twice")
-        found[name] = (master, location)
+        found[name] = (master, location, place.group(1) if place else None)
     if not found:
         raise DefError(f"{path}: no components")
     return found
@@ -144,8 +208,8 @@ def changes(base, eco, ignored):
     return old, new, added, removed, resized, moved
 
 
-def check_touched(base, eco, ignored, areas, hold):
-    old, new, added, removed, resized, moved = changes(base, eco, ignored)
+def check_touched(base, eco, options):
+    old, new, added, removed, resized, moved = changes(base, eco, options.ignored)
     touched = set(added) | set(removed) | set(resized) | set(moved)
     share = 100.0 * len(touched) / len(old)
     detail = (f"{len(touched)} of {len(old)} instances ({share:.2f}%): {len(added)} added, "
@@ -153,21 +217,22 @@ def check_touched(base, eco, ignored, areas, hold):
     return share < TOUCHED_PERCENT, detail, f"under {TOUCHED_PERCENT}%"
 
 
-def check_hold_area(base, eco, ignored, areas, hold):
-    old, new, added, removed, resized, moved = changes(base, eco, ignored)
-    missing = sorted({master for master, _ in new.values() if master not in areas})
+def check_hold_area(base, eco, options):
+    areas = options.areas
+    old, new, added, removed, resized, moved = changes(base, eco, options.ignored)
+    missing = sorted({master for master, *_ in new.values() if master not in areas})
     if missing:
         raise DefError("no LEF size for " + ", ".join(missing[:5]))
-    cells = sum(areas[master][0] for master, _ in new.values() if areas[master][1] == "CORE")
-    buffers = [name for name in added if hold.match(name) or "dlygate" in new[name][0]]
+    cells = sum(areas[master][0] for master, *_ in new.values() if areas[master][1] == "CORE")
+    buffers = [name for name in added if options.hold.match(name) or "dlygate" in new[name][0]]
     area = sum(areas[new[name][0]][0] for name in buffers)
     share = 100.0 * area / cells
     detail = f"{len(buffers)} hold buffers of {area:.1f} um2 in {cells:.0f} um2 of cells ({share:.3f}%)"
     return share < HOLD_AREA_PERCENT, detail, f"under {HOLD_AREA_PERCENT}%"
 
 
-def check_moves(base, eco, ignored, areas, hold):
-    old, new, added, removed, resized, moved = changes(base, eco, ignored)
+def check_moves(base, eco, options):
+    old, new, added, removed, resized, moved = changes(base, eco, options.ignored)
     if base["site"] != eco["site"] or base["units"] != eco["units"]:
         raise DefError("the two DEFs differ in site width or units")
     largest = 0.0
@@ -188,7 +253,7 @@ def check_moves(base, eco, ignored, areas, hold):
     return largest <= MOVE_SITES and not other_rows, detail, f"at most {MOVE_SITES} sites along the row"
 
 
-def check_grid(base, eco, ignored, areas, hold):
+def check_grid(base, eco, options):
     old, new = base["grid"], eco["grid"]
     faults = []
     for net in sorted(set(old) | set(new)):
@@ -204,11 +269,73 @@ def check_grid(base, eco, ignored, areas, hold):
     return not faults, detail, "unchanged"
 
 
+# a spare counts as used when one of its pins joins another net or none, or when a net of
+# spares alone (the ties of an island) gains or loses a pin; a net that spares share with
+# the logic, as the scan stitch makes, may be repaired while every spare pin stays on it
+def check_spares(base, eco, options):
+    old = {name: value for name, value in base["components"].items() if options.spare.match(name)}
+    new = {name: value for name, value in eco["components"].items() if options.spare.match(name)}
+    if not old:
+        return False, f"no spare instances (names {options.spare.pattern}) in the start", "unchanged"
+    old_pins, new_pins = {}, {}
+    for design, pins in ((base, old_pins), (eco, new_pins)):
+        for net, members in design["spare_nets"].items():
+            for cell, pin in members:
+                if options.spare.match(cell):
+                    pins.setdefault(cell, {})[pin] = (net, members)
+    own = {net for net, members in base["spare_nets"].items()
+           if all(cell != "PIN" and options.spare.match(cell) for cell, _ in members)}
+    faults = {"used": [], "moved": [], "resized": [], "removed": [], "added": []}
+    examples = []
+    for name in sorted(set(old) | set(new)):
+        if name not in new:
+            faults["removed"].append(name)
+            continue
+        if name not in old:
+            faults["added"].append(name)
+            continue
+        (old_master, old_place, old_status), (new_master, new_place, new_status) = old[name], new[name]
+        if old_master != new_master:
+            faults["resized"].append(name)
+            examples.append(f"{name} from {old_master} to {new_master}")
+        if old_place != new_place or old_status != new_status:
+            faults["moved"].append(name)
+            examples.append(f"{name} {old_status} {old_place} now {new_status} {new_place}")
+        before, after = old_pins.get(name, {}), new_pins.get(name, {})
+        changed = sorted(pin for pin in set(before) | set(after)
+                         if pin not in before or pin not in after or before[pin][0] != after[pin][0]
+                         or (before[pin][0] in own and before[pin][1] != after[pin][1]))
+        if changed:
+            faults["used"].append(name)
+            pin = changed[0]
+            if pin not in after:
+                examples.append(f"{name} {pin} left net {before[pin][0]}")
+            elif pin not in before:
+                examples.append(f"{name} {pin} joined net {after[pin][0]}")
+            else:
+                gained = sorted(f"{cell}/{other}" for cell, other in after[pin][1] - before[pin][1])
+                lost = sorted(f"{cell}/{other}" for cell, other in before[pin][1] - after[pin][1])
+                examples.append(f"{name} {pin} on net {after[pin][0]} (was {before[pin][0]}), "
+                                f"gained {' '.join(gained[:3]) or 'none'}, lost {' '.join(lost[:3]) or 'none'}")
+    count = sum(len(names) for names in faults.values())
+    connections = sum(len(pins) for pins in old_pins.values())
+    if not count:
+        return True, (f"{len(old)} spare instances and the {connections} connections of their pins unchanged, "
+                      f"{len(own)} nets of spares alone and {len(base['spare_nets']) - len(own)} shared with the logic"), \
+            "unchanged"
+    detail = f"{count} of {len(old)} spare instances changed: " + ", ".join(
+        f"{len(names)} {kind}" for kind, names in faults.items())
+    for kind in ("removed", "added"):
+        examples.extend(f"{name} {kind}" for name in faults[kind])
+    return False, detail + " (" + "; ".join(examples[:5]) + ")", "unchanged"
+
+
 CHECKS = {
     "touched": check_touched,
     "hold_area": check_hold_area,
     "moves": check_moves,
     "grid": check_grid,
+    "spares": check_spares,
 }
 
 
@@ -220,18 +347,20 @@ def main():
     parser.add_argument("--check", action="append", choices=sorted(CHECKS), help="default: all")
     parser.add_argument("--ignore", default=r"sg13g2_(fill|decap)_", help="masters left out of every count")
     parser.add_argument("--hold", default=r"eco_hold_", help="names of the revision's hold buffers")
+    parser.add_argument("--spare", default=r"spare_", help="names of the spare cells")
     arguments = parser.parse_args()
 
     failed = 0
     try:
-        base = read_def(arguments.start)
-        eco = read_def(arguments.revision)
-        areas = read_areas(arguments.lef) if arguments.lef else {}
+        options = argparse.Namespace(ignored=re.compile(arguments.ignore), hold=re.compile(arguments.hold),
+                                     spare=re.compile(arguments.spare))
+        base = read_def(arguments.start, options.spare)
+        eco = read_def(arguments.revision, options.spare)
+        options.areas = read_areas(arguments.lef) if arguments.lef else {}
         for name in arguments.check or list(CHECKS):
-            if name == "hold_area" and not areas:
+            if name == "hold_area" and not options.areas:
                 raise DefError("the hold buffer area needs --lef")
-            passed, detail, target = CHECKS[name](base, eco, re.compile(arguments.ignore), areas,
-                                                  re.compile(arguments.hold))
+            passed, detail, target = CHECKS[name](base, eco, options)
             print(f"{name}: {'pass' if passed else 'FAIL'}, {detail}, target {target}")
             failed += not passed
     except (DefError, OSError, ValueError) as error:

@@ -28,6 +28,41 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# spare cells
+# the islands are held for a later metal-only change; their dont_touch may not survive the
+# base's trip through DEF, so it is set again on every spare and on every net that one joins
+# a net of spares alone, such as a tie, is never edited; the scan stitch puts spare
+# flip-flops on nets of the logic too (clock, scan enable, scan data), and a repair of such
+# a net leaves every spare pin where it was
+proc is_spare {inst} {
+  return [string match spare_* [[sta::sta_to_db_inst $inst] getName]]
+}
+set spare_cells [get_cells -quiet spare_*]
+set spare_nets {}
+if {[llength $spare_cells] > 0} {
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $spare_cells]] {
+    if {$net eq "NULL"} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    set kind own
+    if {[llength [$db_net getBTerms]] > 0} {
+      set kind shared
+    }
+    foreach iterm [$db_net getITerms] {
+      if {![string match spare_* [[$iterm getInst] getName]]} {
+        set kind shared
+        break
+      }
+    }
+    dict set spare_nets [$db_net getName] $kind
+  }
+  set_dont_touch $spare_cells
+  set_dont_touch [lmap name [dict keys $spare_nets] {sta::db_net_to_sta [$block findNet $name]}]
+}
+set shared [llength [lsearch -all [dict values $spare_nets] shared]]
+utl::info FLW 1006 "[llength $spare_cells] spare cells kept, with [expr {[dict size $spare_nets] - $shared}] nets of their own and $shared shared with the logic"
+
 # modes and corners
 # the test pins are held in both modes, which hides the transition of their trees from
 # the timer; the rules mode has them free, and serves only the transition checks
@@ -247,17 +282,17 @@ proc pin_location {pin} {
 
 # a new cell joins the fence of the first of the given cells that has one, so that
 # legalization keeps it there
-proc join_fence {new pins} {
+proc fence_of {pins} {
   foreach pin $pins {
     if {$pin eq "" || [get_property $pin is_port]} {
       continue
     }
     set group [[sta::sta_to_db_inst [get_property $pin instance]] getGroup]
     if {$group ne "NULL"} {
-      $group addInst $new
-      return
+      return $group
     }
   }
+  return "NULL"
 }
 
 set touched {}
@@ -268,17 +303,125 @@ set violations 0
 set antennas 0
 set serial 0
 
-# one buffer before the given loads, at a location in database units
-proc insert_before {cell loads location prefix fences} {
+# one buffer before the given loads, at a location in database units; it takes the
+# nearest gap that holds it, which a later cell may not take unless this one is a trial
+# the gap may lie outside the fences or in any of them, and the buffer then joins that
+# fence; the strips of pin registers between two rows of memories can be full beside a
+# driver while the next strip has room
+proc insert_before {cell loads location prefix fences {trial 0}} {
+  set master [[ord::get_db] findMaster $cell]
+  set group [fence_of $fences]
+  set spot [free_spot $location $master NULL]
   lassign $location x y
+  set reach [expr {$::far / 2.0 * $::dbu}]
+  foreach other [$::block getGroups] {
+    set region [$other getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    if {[$box xMin] - $x > $reach || $x - [$box xMax] > $reach || [$box yMin] - $y > $reach || $y - [$box yMax] > $reach} {
+      continue
+    }
+    set inside [free_spot $location $master $other]
+    if {$inside ne "" && ($spot eq "" || [lindex $inside 2] < [lindex $spot 2])} {
+      set spot $inside
+    }
+  }
+  if {$spot ne ""} {
+    lassign $spot x y distance group
+    set location [list $x $y]
+  }
   incr ::serial
   set inst [insert_buffer -buffer_cell $cell -load_pins $loads \
     -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
     -buffer_name ${prefix}_$::serial -net_name ${prefix}_net_$::serial]
   set new [sta::sta_to_db_inst $inst]
-  join_fence $new $fences
+  if {$group ne "NULL"} {
+    $group addInst $new
+  }
   dict set ::added [$new getName] $location
+  if {$spot ne "" && !$trial} {
+    dict lappend ::obstacles $y [list $x [expr {$x + [$master getWidth]}] [$new getName]]
+  }
   return $new
+}
+
+# the nearest gap in the rows, at most half of far away, that holds a new cell, inside the
+# given fence or outside every fence: its place, distance and fence; the legalizer, with
+# every other cell locked, carries a cell from a crowded spot to the first gap that it
+# finds, often farther than far
+proc free_spot {location master group} {
+  lassign $location x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set reach [expr {$::far / 2.0 * $::dbu}]
+  set areas $::hard_blockages
+  set fence ""
+  if {$group ne "NULL"} {
+    set fence [lindex [[$group getRegion] getBoundaries] 0]
+  } else {
+    foreach region [$::block getRegions] {
+      lappend areas {*}[$region getBoundaries]
+    }
+  }
+  set best ""
+  set best_distance ""
+  dict for {row segments} $::row_segments {
+    set rise [expr {abs($row - $y)}]
+    if {$rise > $reach} {
+      continue
+    }
+    if {$fence ne "" && ($row < [$fence yMin] || $row + $height > [$fence yMax])} {
+      continue
+    }
+    set taken {}
+    if {[dict exists $::obstacles $row]} {
+      foreach cell [dict get $::obstacles $row] {
+        lappend taken [lrange $cell 0 1]
+      }
+    }
+    foreach area $areas {
+      if {[$area yMin] < $row + $height && [$area yMax] > $row} {
+        lappend taken [list [$area xMin] [$area xMax]]
+      }
+    }
+    set taken [lsort -integer -index 0 $taken]
+    foreach segment $segments {
+      lassign $segment origin end
+      set from $origin
+      set to $end
+      if {$fence ne ""} {
+        set from [expr {max($from, [$fence xMin])}]
+        set to [expr {min($to, [$fence xMax])}]
+      }
+      set start $from
+      foreach span [concat $taken [list [list $to $to]]] {
+        lassign $span left right
+        if {$right <= $start} {
+          continue
+        }
+        set left [expr {min($left, $to)}]
+        set low [expr {$start + ($::site - ($start - $origin) % $::site) % $::site}]
+        set high [expr {$left - $width}]
+        set high [expr {$high - ($high - $origin) % $::site}]
+        if {$low <= $high} {
+          set place [expr {min(max($x, $low), $high)}]
+          set place [expr {$place - ($place - $origin) % $::site}]
+          set distance [expr {abs($place - $x) + $rise}]
+          if {$distance <= $reach && ($best_distance eq "" || $distance < $best_distance)} {
+            set best [list $place $row $distance $group]
+            set best_distance $distance
+          }
+        }
+        set start [expr {max($start, $right)}]
+        if {$start >= $to} {
+          break
+        }
+      }
+    }
+  }
+  return $best
 }
 
 proc middle {points} {
@@ -532,6 +675,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict set misses $name "[lindex $entry 0] at [lindex $entry 1] ns, [dict get $no_room $name]"
         continue
       }
+      if {[dict exists $spare_nets $name] && [dict get $spare_nets $name] eq "own"} {
+        dict set misses $name "[lindex $entry 0] at [lindex $entry 1] ns, net of spare cells alone"
+        continue
+      }
       # a net made in this round has no extracted wires yet, so the next round judges it
       if {$driver ne "" && ![get_property $driver is_port]
           && [dict exists $added [[sta::sta_to_db_inst [get_property $driver instance]] getName]]} {
@@ -545,7 +692,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       foreach pin [get_pins -of_objects $net] {
         set other [get_property $pin instance]
-        if {[[sta::sta_to_db_inst $other] isDoNotTouch]} {
+        if {![is_spare $other] && [[sta::sta_to_db_inst $other] isDoNotTouch]} {
           lappend kept $other
           unset_dont_touch $other
         }
@@ -553,7 +700,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       # a register is a sink of the frozen tree, and a new size would move its clock pin
       set chosen ""
       if {$driver ne "" && ![get_property $driver is_port]
-          && ![get_property [get_property $driver instance] is_sequential]} {
+          && ![get_property [get_property $driver instance] is_sequential]
+          && ![is_spare [get_property $driver instance]]} {
         set inst [get_property $driver instance]
         set original [get_property $inst ref_name]
         set cell [sta::sta_to_db_inst $inst]
@@ -591,7 +739,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         continue
       }
-      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set loads {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {![is_spare [get_property $pin instance]]} {
+          lappend loads $pin
+        }
+      }
       set loads [concat $loads [get_ports -quiet -of_objects $net -filter "direction == output"]]
       set start [pin_location $driver]
       set end [middle [lmap pin $loads {pin_location $pin}]]
@@ -659,11 +812,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       set pin [get_pins -of_objects $inst -filter "direction == input"]
     }
+    if {[is_spare [get_property $pin instance]]} {
+      dict set misses $name "hold slack $slack ns at [get_full_name $pin], a pin of a spare cell"
+      continue
+    }
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set kept_net [$db_net isDoNotTouch]
+    if {$kept_net} {
+      unset_dont_touch [sta::db_net_to_sta $db_net]
+    }
     set room [endpoint_slack max $endpoint]
     set source [driver_of [get_nets -of_objects $pin]]
     set cell ""
     foreach candidate $delay_cells {
-      set new [insert_before $candidate [list $pin] [pin_location $pin] eco_hold [list $pin $source]]
+      set new [insert_before $candidate [list $pin] [pin_location $pin] eco_hold [list $pin $source] 1]
       set after [endpoint_slack min $endpoint]
       set setup [endpoint_slack max $endpoint]
       set trial [$new getName]
@@ -677,11 +839,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
         break
       }
     }
+    if {$cell ne ""} {
+      set new [insert_before $cell [list $pin] [pin_location $pin] eco_hold [list $pin $source]]
+    }
+    if {$kept_net} {
+      set_dont_touch [sta::db_net_to_sta $db_net]
+    }
     if {$cell eq ""} {
       dict set misses $name "hold slack $slack ns with setup slack $room ns at [get_full_name $pin], no room for a delay cell"
       continue
     }
-    set new [insert_before $cell [list $pin] [pin_location $pin] eco_hold [list $pin $source]]
     dict set touched [$new getName] "$cell for hold at $name, slack $slack ns"
     utl::info FLW 1004 "$name: $cell for hold, slack $slack ns"
     lappend changed_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
@@ -695,10 +862,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # placement
   # only new cells move; the others, resized ones too, are locked while the rows are
   # legalized
+  # decap cells are spacers to the placer, so they are lifted with the fill and put back
+  # below; the fill cells then take only the fill masters, because decap placed after
+  # routing breaks the kit's Metal1 spacing
   set fillers {}
+  set decaps {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-      dict set fillers [[$inst getMaster] getName] 1
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} {
+      continue
+    }
+    if {[string match *decap* [$master getName]]} {
+      lappend decaps [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+    } else {
+      dict set fillers [$master getName] 1
     }
   }
   remove_fillers
@@ -730,6 +908,36 @@ for {set round 1} {$round <= $rounds} {incr round} {
       utl::info FLW 1005 "$name taken out again, [format %.0f $distance] um from where it was wanted"
     }
   }
+
+  # decap cells back where they stood, but for those whose sites a new or resized cell took
+  set taken {}
+  foreach name [dict keys $touched] {
+    set box [[$block findInst $name] getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set lost 0
+  foreach decap $decaps {
+    lassign $decap name master x y orient status
+    set end [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {[lindex $span 0] < $end && [lindex $span 1] > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {!$free} {
+      incr lost
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+  }
+  utl::info FLW 1007 "[expr {[llength $decaps] - $lost}] decap cells put back, $lost gave their sites to new or resized cells"
   check_placement
 
   # routing of the nets whose pins changed or moved
