@@ -2,6 +2,9 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 
+# the commands that make preflight looks for
+TOOL_COMMANDS = $(GATESYN) $(EQCHECK) $(LAYPNR) $(POPPY)
+
 # the flow runs laypnr in place of OpenROAD
 OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 export OPENROAD_EXE
@@ -180,3 +183,9 @@ equivalence-flow:
 
 equivalence-eco: eco
 	$(MAKE) --no-print-directory eqcheck NETLIST=$(ECO_DIR)/6_final.v EQCHECK_NAME=eco
+
+# the metal-fix revision against its patched RTL (eco/metal_fix.mk), by default its own synthesis
+.PHONY: metal-fix-equivalence
+metal-fix-equivalence: metal-fix-synth
+	$(MAKE) --no-print-directory eqcheck $(METAL_FIX_TOOLS) EQCHECK_DIR=$(realpath build)/metal_fix/eqcheck \
+	  NETLIST=$(METAL_FIX_NETLIST)
