@@ -25,6 +25,8 @@ include tools/tools.mk
 include handoff/handoff.mk
 include tests/mutant_proofs/proofs.mk
 include eco/eco.mk
+include eco/metal_fix.mk
+include eco/metal_fix_eco.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
@@ -98,7 +100,10 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test handoff-test xcheck synth place route final check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco
+# the metal-fix revision's ECO and checks run in make signoff: with them CI would pass its
+# 30-minute aim
+CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test metal-fix-checks-test handoff-test xcheck synth place route final \
+  check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco
 
 .PHONY: ci
 
@@ -114,19 +119,59 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of both revisions; make release runs the same with the release bars
+# full rebuild and sign-off of the three revisions; make release runs the same with the
+# release bars
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+BASE_STEPS := xcheck check-floorplan equivalence-flow mutant-proofs
+EXTENDED_STEPS := eco eco-checks-test eco-checks equivalence-eco
+METAL_FIX_STEPS := metal-fix-source metal-fix-bench metal-fix-bench-base metal-fix-xcheck metal-fix-synth \
+  metal-fix-eco metal-fix-checks-test metal-fix-checks
+SIGNOFF_CONFIGS := $(CONFIG) signoff/$(TOP)_extended.toml signoff/$(TOP)_metal_fix.toml
+
 .PHONY: signoff release
-signoff:
+signoff: preflight
 	$(MAKE) --no-print-directory synth final
-	$(MAKE) --no-print-directory xcheck scan-flush SCAN_NETLIST=$(FINAL_NETLIST) check-floorplan equivalence-flow mutant-proofs
+	$(MAKE) --no-print-directory $(BASE_STEPS) scan-flush SCAN_NETLIST=$(FINAL_NETLIST)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco eco-checks-test eco-checks equivalence-eco
+	$(MAKE) --no-print-directory $(EXTENDED_STEPS)
 	signoff run signoff/$(TOP)_extended.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(METAL_FIX_STEPS)
+	$(MAKE) --no-print-directory metal-fix-equivalence NETLIST=$(METAL_FIX_ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_FIX_ECO_DIR)/6_final.v
+	signoff run signoff/$(TOP)_metal_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# what a whole rebuild needs, looked for before it starts
+# a piece that is missing stops it here and not an hour in; the commands of the tools in use
+# come from tools/tools.mk
+PREFLIGHT_COMMANDS = signoff klayout openroad sta sha256sum cmp patch $(TOOL_COMMANDS)
+PREFLIGHT_TARGETS = synth final scan-flush $(BASE_STEPS) $(EXTENDED_STEPS) $(METAL_FIX_STEPS) metal-fix-equivalence
+
+.PHONY: preflight
+preflight:
+	@failed=0; \
+	for command in $(PREFLIGHT_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "preflight: command $$command not found"; failed=1; }; \
+	done; \
+	$(PYTHON) -c 'import pytest' > /dev/null 2>&1 || { echo "preflight: PYTHON=$(PYTHON) cannot import pytest"; failed=1; }; \
+	[ -f $(FLOW_HOME)/Makefile ] && [ -d $(PLATFORM_DIR) ] || \
+	  { echo "preflight: FLOW_HOME=$(FLOW_HOME) holds no flow with the ihp-sg13g2 platform"; failed=1; }; \
+	[ -d $(PDK_ROOT)/ihp-sg13g2/libs.ref ] || { echo "preflight: PDK_ROOT=$(PDK_ROOT) holds no ihp-sg13g2 kit"; failed=1; }; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  [ -f $$config ] || { echo "preflight: no sign-off configuration $$config"; failed=1; continue; }; \
+	  command -v signoff > /dev/null && { signoff validate $$config > /dev/null 2>&1 || \
+	    { echo "preflight: signoff validate $$config fails"; failed=1; }; }; \
+	done; \
+	targets=$$($(MAKE) --no-print-directory -pRrq -f $(firstword $(MAKEFILE_LIST)) : 2> /dev/null | \
+	  sed -n 's/^\([a-z][-a-z0-9_]*\):.*/\1/p'); \
+	for target in $(PREFLIGHT_TARGETS); do \
+	  echo "$$targets" | grep -qx -- "$$target" || { echo "preflight: no make target $$target"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "preflight: FAIL, nothing was built"; exit 1; }; \
+	echo "preflight: pass, $(words $(PREFLIGHT_COMMANDS)) commands, pytest, flow, kit, $(words $(SIGNOFF_CONFIGS)) configurations and $(words $(PREFLIGHT_TARGETS)) targets"
 
 .PHONY: clean
 clean:

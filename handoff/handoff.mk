@@ -2,12 +2,12 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_LOG_DIR ?= $(HANDOFF_DIR)/logs
 HANDOFF_BASE_DIR ?= $(FLOW_RESULTS)
 HANDOFF_ECO_DIR ?= build/eco
-HANDOFF_ECO_SCRIPTS ?= $(wildcard eco/*.tcl)
+HANDOFF_METAL_FIX_DIR ?= build/metal_fix_eco
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_THREADS ?= 4
 STA ?= sta
 
-HANDOFF_REVISIONS := base extended_life
+HANDOFF_REVISIONS := base extended_life metal_fix
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -21,6 +21,10 @@ handoff_database_extended_life = $(HANDOFF_ECO_DIR)/6_final.odb
 handoff_def_extended_life = $(HANDOFF_ECO_DIR)/6_final.def
 handoff_gds_extended_life = $(HANDOFF_ECO_DIR)/6_final.gds
 handoff_constraints_extended_life = $(HANDOFF_ECO_DIR)/constraints
+handoff_database_metal_fix = $(HANDOFF_METAL_FIX_DIR)/6_final.odb
+handoff_def_metal_fix = $(HANDOFF_METAL_FIX_DIR)/6_final.def
+handoff_gds_metal_fix = $(HANDOFF_METAL_FIX_DIR)/6_final.gds
+handoff_constraints_metal_fix = constraints
 
 # kit views of each corner, the memories' from the flow's copies
 handoff_cells_slow := sg13g2_stdcell_slow_1p08V_125C
@@ -34,6 +38,10 @@ handoff_memories_fast := fast_1p32V_m55C
 # sign-off did; make signoff writes them
 handoff_signoff_base = $(HANDOFF_SIGNOFF_DIR)/$(TOP)
 handoff_signoff_extended_life = $(HANDOFF_SIGNOFF_DIR)/$(TOP)_extended
+handoff_signoff_metal_fix = $(HANDOFF_SIGNOFF_DIR)/$(TOP)_metal_fix
+handoff_config_base = signoff/$(TOP).toml
+handoff_config_extended_life = signoff/$(TOP)_extended.toml
+handoff_config_metal_fix = signoff/$(TOP)_metal_fix.toml
 handoff_parasitics = $(handoff_signoff_$(1))/parasitics/$(patsubst sg13g2_stdcell_%,%,$(handoff_cells_$(2))).spef
 
 handoff_liberty = $(PLATFORM_DIR)/lib/$(handoff_cells_$(1)).lib \
@@ -70,7 +78,7 @@ $(HANDOFF_DIR)/$(1)/manifest.sha256: $$(handoff_views_$(1)) $$(handoff_extras_$(
 	@mv $$@.tmp $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$(handoff_prerequisites_$(1)) $(HANDOFF_DIR)/$(1)/manifest.sha256 \
+handoff-$(1): $(HANDOFF_DIR)/$(1)/manifest.sha256 \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOG_DIR)/$(1)/check_$(corner).passed)
 	cd $(HANDOFF_DIR)/$(1) && sha256sum --check --quiet manifest.sha256
 	@echo "handoff: $(1) in $(HANDOFF_DIR)/$(1), $$$$(wc -l < $(HANDOFF_DIR)/$(1)/manifest.sha256) files"
@@ -83,9 +91,9 @@ $(call handoff_parasitics,$(1),$(2)):
 	@exit 1
 
 $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef: $(call handoff_parasitics,$(1),$(2)) $(handoff_database_$(1)) \
-  handoff/same_design.py
+  handoff/same_design.py $(handoff_config_$(1))
 	@mkdir -p $$(@D)
-	$(PYTHON) handoff/same_design.py $(handoff_signoff_$(1))/report.json $(handoff_def_$(1))
+	$(PYTHON) handoff/same_design.py $(handoff_signoff_$(1))/report.json $(handoff_def_$(1)) $(handoff_config_$(1))
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).lib: $(HANDOFF_DIR)/$(1)/$(TOP)_$(2).spef $(handoff_database_$(1)) \
@@ -136,11 +144,15 @@ $(foreach report,setup hold clocks,$(HANDOFF_DIR)/$(1)/reports/$(3)_$(2)_$(repor
 	  $(HANDOFF_DIR)/$(1)/reports/$(3)_$(2)_hold.rpt | paste -s -d ' '
 endef
 
-# the extended-life revision also carries its ECO script
-handoff_prerequisites_extended_life := handoff-eco-script
-handoff_extras_extended_life := $(addprefix $(HANDOFF_DIR)/extended_life/eco/,$(notdir $(HANDOFF_ECO_SCRIPTS)))
-$(foreach script,$(HANDOFF_ECO_SCRIPTS),\
-  $(eval $(call handoff_copy,$(script),$(HANDOFF_DIR)/extended_life/eco/$(notdir $(script)))))
+# each ECO revision also carries the scripts of its ECO, its main script named so that a
+# missing one stops the hand-off
+handoff_scripts_extended_life := eco/eco.tcl eco/extract.tcl
+handoff_scripts_metal_fix := $(sort eco/metal_fix_eco.tcl $(wildcard eco/metal_fix*.tcl eco/metal_fix*.py)) eco/extract.tcl
+
+$(foreach revision,extended_life metal_fix,\
+  $(eval handoff_extras_$(revision) := $(addprefix $(HANDOFF_DIR)/$(revision)/eco/,$(notdir $(handoff_scripts_$(revision)))))\
+  $(foreach script,$(handoff_scripts_$(revision)),\
+    $(eval $(call handoff_copy,$(script),$(HANDOFF_DIR)/$(revision)/eco/$(notdir $(script))))))
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -148,11 +160,8 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),\
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
   $(eval $(call handoff_mode,$(revision),$(corner),$(mode))))))
 
-.PHONY: handoff handoff-eco-script
-handoff: handoff-base handoff-extended_life
-
-handoff-eco-script:
-	@test -n "$(HANDOFF_ECO_SCRIPTS)" || { echo "handoff: no ECO script for the extended-life revision"; exit 1; }
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # the check that holds a hand-off to sign-off's layout, on bad inputs
 .PHONY: handoff-test
