@@ -548,3 +548,23 @@ yet.
        its own.
      - the plan's list of revisions, and that revision's ECO and sign-off if
        it is planned, to be run
+
+Outcome of the rows so far. M1: base 1.1 carries the islands, and the metal
+fix is made on it (runs, record metal-fix-01); no whole sign-off of base 1.1
+has run yet. M2: reach is taken in a straight line, as the requirements state
+it, and base 1.1 has 171 islands of 1,970 cells (1.6%) with every row point
+within 150 um (runs, record spares-01). M3: every tie cell drives at most 8
+inputs (Plan, section Spare cells and decoupling). M4: the fix took seven
+spares of the two register-bank islands, which hold two NOR4 and two NAND4
+each. M5: the term is taken only in the cycle of the access, and sign-off's
+equiv and rtl checks passed on the revision's netlist against the patched
+RTL (metal-fix-01). M8: Via4 joins Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 in the revision's frozen layers, and its own check found only
+Metal1 to Metal4 and Via1 to Via3 changed (metal-fix-01). M12 to M14:
+Interface, section Registers, now gives the cycle at which a read sees a
+refusal, the first counted strobe after a core reset and the pairs that a
+STATUS and a REFUSED read can show; ``+test=refused_seen`` covers reads and
+clearing writes stepped one cycle at a time around a refusal and core resets
+around it, but not each edge after a reset. M15: INFO is unchanged, and
+Interface tells firmware that must run on every revision to read REFUSED.
+M6, M7, M9, M10, M11 and M16 are open.

@@ -474,6 +474,11 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `release-01 <release-01.rst>`__
 
+Runs on base 1.1, none of them a whole sign-off: `spares-01 <spares-01.rst>`__
+(spare islands and decoupling, the first trial's partial sign-off and the fix
+that followed) and `metal-fix-01 <metal-fix-01.rst>`__ (the metal-only ECO of
+STATUS bit 4 on spare gates).
+
 Checks run on their own beside the flow runs: `drc-01 <drc-01.rst>`__ (the
 kit's extra DRC rules on the base revision), `antenna-01 <antenna-01.rst>`__
 (the strict antenna deck on both revisions) and `handoff-01 <handoff-01.rst>`__
