@@ -40,7 +40,7 @@ $(ECO_DIR)/6_final.odb: $(STAMPS)/eco.sha256 $(ECO_SDC) $(FLOW_MEMORY_LIBS)
 	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1; \
 	status=$$?; \
-	grep -E 'FLW-10(0[0-35]|1[0-9])|ERROR' $(ECO_DIR)/eco.log; \
+	grep -E 'FLW-10(0[0-35-8]|1[0-9])|ERROR' $(ECO_DIR)/eco.log; \
 	echo "eco: exit $$status after $$(( $$(date +%s) - start )) s, log $(ECO_DIR)/eco.log"; \
 	[ $$status -eq 0 ] || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@rm -f $(ECO_DIR)/base.odb

@@ -28,6 +28,16 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# clock wiring at the start
+# the detailed router takes up nets beside a change, frozen clock nets too, whatever their
+# dont_touch or wire type, so each one is compared with it at the end
+set clock_wiring {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    dict set clock_wiring [$net getName] [list [[$net getWire] count] [[$net getWire] getLength]]
+  }
+}
+
 # spare cells
 # the islands are held for a later metal-only change; their dont_touch may not survive the
 # base's trip through DEF, so it is set again on every spare and on every net that one joins
@@ -1009,6 +1019,24 @@ dict for {name reason} $touched {
   puts $record "$name\t$reason"
 }
 close $record
+# clock nets that the router took up; such a net keeps its cells and pins, and its timing
+# counts in the figures above, so it is listed and not counted as a miss
+set record [open $out/eco_clock_reroutes.txt w]
+set rerouted 0
+dict for {name start} $clock_wiring {
+  set wire [[$block findNet $name] getWire]
+  set now {0 0}
+  if {$wire ne "NULL"} {
+    set now [list [$wire count] [$wire getLength]]
+  }
+  if {$now ne $start} {
+    puts $record [format "%s\t%d wire entries and %.1f um before, %d and %.1f um after" $name [lindex $start 0] \
+      [expr {[lindex $start 1] / double($dbu)}] [lindex $now 0] [expr {[lindex $now 1] / double($dbu)}]]
+    incr rerouted
+  }
+}
+close $record
+utl::info FLW 1008 "$rerouted of [dict size $clock_wiring] clock nets rerouted by the router"
 set record [open $out/eco_misses.txt w]
 dict for {name reason} $misses {
   puts $record "$name\t$reason"
