@@ -4,7 +4,7 @@ import re
 import sys
 from collections import Counter
 
-HELD_LAYERS = ["Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+HELD_LAYERS = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 
 class DefError(Exception):

@@ -62,7 +62,7 @@ $(METAL_FIX_ECO_DIR)/6_final.gds: $(METAL_FIX_ECO_DIR)/6_final.def
 	  LOG_DIR=$(METAL_FIX_ECO_DIR)/logs REPORTS_DIR=$(METAL_FIX_ECO_DIR)/reports
 
 # the revision against its start: cells, connections, wiring and masks, then the
-# router, antennas, timing and transition that the ECO's last session recorded
+# router, antennas, timing, transition and load that the ECO's last session recorded
 metal-fix-checks: $(METAL_FIX_ECO_DIR)/6_final.def
 	$(PYTHON) eco/check_metal_fix.py --start $(METAL_FIX_BASE_DIR)/6_final.def \
 	  --revision $(METAL_FIX_ECO_DIR)/6_final.def $(addprefix --lef ,$(METAL_FIX_LEFS)) \
@@ -70,7 +70,7 @@ metal-fix-checks: $(METAL_FIX_ECO_DIR)/6_final.def
 	@test -f $(METAL_FIX_ECO_DIR)/metal_fix_misses.txt || { echo "metal-fix-checks: no record of misses"; exit 1; }
 	@if [ -s $(METAL_FIX_ECO_DIR)/metal_fix_misses.txt ]; then \
 	  echo "metal-fix-checks: misses"; cat $(METAL_FIX_ECO_DIR)/metal_fix_misses.txt; exit 1; fi
-	@echo "metal-fix-checks: no misses in timing, transition, router or antennas"
+	@echo "metal-fix-checks: no misses in timing, transition, load, router or antennas"
 
 metal-fix-checks-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider eco/test_check_metal_fix.py

@@ -147,6 +147,16 @@ set over [slew_violations]
 foreach row [lrange $over 0 9] {
   lappend misses "[lindex $row 0]: transition [lindex $row 1] ns over [lindex $row 2] ns"
 }
+with_output_to_variable text {
+  report_check_types -max_capacitance -violators -scenes rules_slow -digits 4
+}
+set loaded 0
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit load]} {
+    incr loaded
+    lappend misses "$pin: load $load pF over $limit pF"
+  }
+}
 set worst_patch_slew 0
 foreach net $patch {
   with_output_to_variable text {
@@ -163,8 +173,8 @@ foreach net $patch {
     utl::error FLW 1056 "no transition checks on [get_full_name $net]"
   }
 }
-set line [format "%d pins over the transition limit, worst transition on the new nets %.3f ns" \
-  [llength $over] $worst_patch_slew]
+set line [format "%d pins over the transition limit, %d over the load limit, worst transition on the new nets %.3f ns" \
+  [llength $over] $loaded $worst_patch_slew]
 puts $summary $line
 utl::info FLW 1055 $line
 puts $summary "$antennas antenna violations"
