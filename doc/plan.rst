@@ -758,12 +758,12 @@ channels, so islands are then added where the cell area lies farthest from any
 island, until every point of the rows outside the soft blockages is within
 150 um of one. In the base revision that gives 10 control and register
 islands, 147 on the lattice and 14 added, 171 in all with 1,970 cells
-(1.6% of the 121,016 placed cells, 27,073 um2 or 1.3% of the cell area), and a
+(1.6% of the 120,020 placed cells, 27,073 um2 or 1.4% of the cell area), and a
 farthest point 149.7 um from an island (runs, record spares-01). The wiring
 corridors and passages, which hold no logic, lie up to 198 um from one. The
 lattice alone would need fewer cells, but the bank and store channels need
-islands of their own, and three ties in every island follow from the fanout
-limit.
+islands of their own, and the fanout limit asks for three ties or more in
+every island.
 
 The islands are made in the placement stage right after the first global
 placement, before the scan chains are stitched. Their cells are placed on legal
@@ -803,7 +803,7 @@ Decoupling
 
 The workload's power is P = 138.6 mW at V = 1.2 V and f = 125 MHz (runs,
 record release-01), so each cycle draws Q = P / (V f) = 0.924 nC. The clock
-network, which is 36% of that power in sign-off's breakdown (51.0 of 140.7 mW
+network, which is 36% of that power in sign-off's breakdown (50.4 of 139.9 mW
 in spares-01), switches within a few hundred picoseconds of each rising edge,
 faster than the package and the chip's supply can follow. The local
 decoupling is taken to supply that share alone, 0.333 nC, while the logic's
@@ -827,9 +827,9 @@ within 10 to 20 um of a clock buffer, inverter or gate, or of a memory, are
 filled first and whole. The rest of the target is spread evenly over the
 other stretches, so that each keeps free sites for antenna diodes and the
 cells of a later change. Fill cells take what is left after detailed routing.
-In the base revision the free sites would hold 8.74 nF, 3.35 nF of it beside
-the clock tree and the memories, so the whole 5.54 nF is placed, as 144,401
-sg13g2_decap_8 and 23,115 sg13g2_decap_4 cells. Their Liberty leakage at the
+In the base revision the free sites would hold 8.77 nF, 3.51 nF of it beside
+the clock tree and the memories, so the whole 5.54 nF is placed, as 144,383
+sg13g2_decap_8 and 23,151 sg13g2_decap_4 cells. Their Liberty leakage at the
 typical corner, 0.12 mW, is part of the power that sign-off reports.
 
 Utilization
@@ -848,8 +848,8 @@ leaves out the decoupling cells with the fill.
      - 56.24%
      - 56.54%
    * - routed
-     - 58.41%
-     - 58.72%
+     - 58.26%
+     - 58.57%
 
 Extended-life revision
 ----------------------
