@@ -869,3 +869,26 @@ repair margins are set so that the sum of the two counts stays below half of
 that. The clock tree cannot change in the ECO, so it is built within 0.8 ns of
 transition in the base. The counts are in the runs table from the first routed
 pass.
+
+Revisions
+---------
+
+Release 1.1 delivers three revisions of the block, each with a sign-off
+configuration and hand-off views of its own:
+
+- the base revision, built by the flow from the frozen RTL, with the spare
+  cells and the decoupling;
+- the extended-life revision, the timing ECO above on the base's routed
+  database, under its own locked limits (hold uncertainty 0.06 ns, transition
+  0.8 ns);
+- the metal-fix revision, a metal-only ECO on a copy of the base's routed
+  database that connects spare cells to add STATUS bit 4, REFUSED_SEEN
+  (Interface, section Registers), under the base's limits, with Metal1 to
+  Metal4 and Via1 to Via3 the only masks that may change.
+
+A part with both changes is planned for a later release and is not part of
+release 1.1. It would be the same metal-only change made as a second ECO on
+the extended-life revision's routed database, held to that revision's 0.8 ns
+and 60 ps, where a stacked gate of strength 1 drives at most about 130 um
+(Design review, section Metal-fix revision, rows M6 and M16), with a sign-off
+configuration of its own.
