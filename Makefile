@@ -100,10 +100,18 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-# the metal-fix revision's ECO and checks run in make signoff: with them CI would pass its
-# 30-minute aim
 CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test metal-fix-checks-test handoff-test xcheck synth place route final \
-  check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco
+  check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco \
+  metal-fix-source metal-fix-bench metal-fix-bench-base metal-fix-xcheck metal-fix-synth metal-fix-eco metal-fix-checks \
+  metal-fix-equivalence-eco metal-fix-scan-flush
+
+# the metal-fix revision's routed netlist against the patched RTL, and through its scan chains
+.PHONY: metal-fix-equivalence-eco metal-fix-scan-flush
+metal-fix-equivalence-eco: metal-fix-eco
+	$(MAKE) --no-print-directory metal-fix-equivalence NETLIST=$(METAL_FIX_ECO_DIR)/6_final.v
+
+metal-fix-scan-flush: metal-fix-eco
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_FIX_ECO_DIR)/6_final.v
 
 .PHONY: ci
 
