@@ -107,6 +107,20 @@ run-figures: $(FLOW_MEMORY_LIBS)
 	  cat $(FIGURE_DIR)/figures_$$corner.txt; \
 	done
 
+# the same figures at the slow corner on sign-off's own parasitics (maximum RC) in place of
+# the flow's extraction at nominal RC, after a sign-off run of the base
+FIGURE_SIGNOFF_SPEF ?= build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+.PHONY: run-figures-signoff
+run-figures-signoff: $(FLOW_MEMORY_LIBS)
+	@test -f $(FIGURE_SIGNOFF_SPEF) || { echo "run-figures-signoff: no $(FIGURE_SIGNOFF_SPEF); run sign-off first"; exit 1; }
+	@RUN_DB=$(FIGURE_DB) RUN_CORNER=slow LIBERTY="$(FIGURE_LIBS_slow)" SDC=$(FIGURE_SDC) \
+	  RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules RUN_SPEF=$(abspath $(FIGURE_SIGNOFF_SPEF)) \
+	  FIGURES=$(FIGURE_DIR)/figures_slow_signoff.txt \
+	  $(OPENROAD_EXE) -exit -threads 8 flow/run_figures.tcl > $(FIGURE_DIR)/figures_slow_signoff.log 2>&1; \
+	grep -q '^hold_area_pct' $(FIGURE_DIR)/figures_slow_signoff.txt 2>/dev/null || \
+	  { echo "run-figures-signoff: incomplete, see $(FIGURE_DIR)/figures_slow_signoff.log"; exit 1; }
+	@cat $(FIGURE_DIR)/figures_slow_signoff.txt
+
 # the routed layout with the memories named, for the README
 .PHONY: routed-image
 routed-image: final
@@ -124,14 +138,15 @@ ANTENNA_KIT_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR ?= build/antenna
 antenna_gds_base = $(FLOW_RESULTS)/6_final.gds
 antenna_gds_extended = build/eco/6_final.gds
+antenna_gds_metal-fix = build/metal_fix_eco/6_final.gds
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECK) flow/antenna_strict.py
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) flow/antenna_strict.py deck $< $@
 
-.PHONY: antenna-strict antenna-strict-base antenna-strict-extended
-antenna-strict: antenna-strict-base antenna-strict-extended
-antenna-strict-base antenna-strict-extended: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
+.PHONY: antenna-strict antenna-strict-base antenna-strict-extended antenna-strict-metal-fix
+antenna-strict: antenna-strict-base antenna-strict-extended antenna-strict-metal-fix
+antenna-strict-base antenna-strict-extended antenna-strict-metal-fix: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
 	@test -f $(antenna_gds_$*) || { echo "antenna: no layout $(antenna_gds_$*)"; exit 1; }
 	@rm -f $(ANTENNA_DIR)/$*.lyrdb
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(antenna_gds_$*)) -rd topcell=$(TOP) \
