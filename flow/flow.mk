@@ -121,6 +121,16 @@ run-figures-signoff: $(FLOW_MEMORY_LIBS)
 	  { echo "run-figures-signoff: incomplete, see $(FIGURE_DIR)/figures_slow_signoff.log"; exit 1; }
 	@cat $(FIGURE_DIR)/figures_slow_signoff.txt
 
+# stuck-at faults on the pins of the unused spare cells, which no test can reach, against
+# every cell pin's of the routed netlist
+.PHONY: spare-faults
+spare-faults:
+	@test -f $(FINAL_NETLIST) || { echo "spare-faults: no $(FINAL_NETLIST)"; exit 1; }
+	$(FLOW_PYTHON) flow/spare_faults.py --netlist $(FINAL_NETLIST) \
+	  --liberty $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib > $(FLOW_REPORTS)/spare_faults.txt \
+	  || { cat $(FLOW_REPORTS)/spare_faults.txt; exit 1; }
+	@cat $(FLOW_REPORTS)/spare_faults.txt
+
 # the routed layout with the memories named, for the README
 .PHONY: routed-image
 routed-image: final
