@@ -139,7 +139,7 @@
          if (!taken || beat_edge != first_ready_edge) begin
            fail($sformatf("marker after the first reset taken %0b at edge %0d, mover_ready first high at edge %0d",
                           taken, beat_edge, first_ready_edge));
-@@ -1953,9 +1984,214 @@
+@@ -1953,9 +1984,288 @@
      wait_idle(20000);
    endtask
  
@@ -175,6 +175,70 @@
 +    end
 +  endtask
 +
++  // a strobe at one edge of a minimum core reset, position 0 being the first edge that sees rst_n low
++  task automatic strobe_in_core_reset(input int position, output bit counted);
++    longint wanted_edge;
++    string place;
++    int ready_at;
++    bit expected;
++    string outcome;
++    string expectation;
++    logic [31:0] status;
++    logic [31:0] refused;
++    logic [31:0] updates;
++
++    @(negedge clk);
++    fork
++      begin
++        #(clk_period * 0.2);
++        pulse_core_reset(4);
++      end
++      begin
++        repeat (position) begin
++          @(negedge clk);
++        end
++        pulse_strobe();
++      end
++    join
++    @(negedge clk);
++    recover_core(1'b0);
++
++    if (position < 4) begin
++      place = $sformatf("edge %0d with rst_n seen low", position + 1);
++      wanted_edge = reset_fall_edge + position;
++    end else begin
++      place = $sformatf("edge %0d with rst_n seen high", position - 3);
++      wanted_edge = reset_rise_edge + position - 4;
++    end
++    if (strobe_edge != wanted_edge || reset_rise_edge != reset_fall_edge + 4) begin
++      fail($sformatf("strobe meant for the %s came at edge %0d, rst_n seen low from edge %0d to %0d",
++                     place, strobe_edge, reset_fall_edge, reset_rise_edge - 1));
++    end
++    ready_at = int'(first_ready_edge - reset_rise_edge) + 1;
++
++    // Up to the third edge that sees rst_n high mover_ready is 0, so a strobe there is lost with the reset.
++    // After that a strobe counts from the first edge at which mover_ready is seen high, refused for ENABLE at 0.
++    expected = position >= 7 && first_ready_edge > 0 && strobe_edge >= first_ready_edge;
++
++    // what firmware reads afterwards
++    refused_seen = -1;
++    reg_read(REG_STATUS, 1'b0, status);
++    reg_read(REG_REFUSED, 1'b0, refused);
++    reg_read(REG_UPDATES, 1'b0, updates);
++    refused_seen = expected;
++    counted = refused != 0;
++    if (refused != 32'(expected) || updates != 0) begin
++      fail($sformatf("strobe at the %s: REFUSED reads %0d and UPDATES %0d, expected %0d and 0", place, refused, updates, expected));
++    end
++    if (status != (expected ? REFUSED_SEEN : 32'd0)) begin
++      fail($sformatf("strobe at the %s: STATUS reads %h, REFUSED_SEEN expected %0d", place, status, expected));
++    end
++    outcome = counted ? "counted" : "lost";
++    expectation = expected ? "counted" : "lost";
++    $display("strobe at the %s: %s, expected %s, STATUS %h, REFUSED %0d, mover_ready first high at edge %0d with rst_n seen high",
++             place, outcome, expectation, status, refused, ready_at);
++  endtask
++
 +  task automatic run_refused_seen();
 +    logic [31:0] value;
 +    logic [31:0] counted;
@@ -183,6 +247,8 @@
 +    int last_seen;
 +    int first_kept;
 +    int changes;
++    bit strobe_counted;
++    int counted_edges;
 +
 +    // from a core reset, whatever ran before
 +    core_reset_here(4);
@@ -331,6 +397,14 @@
 +      reg_expect(REG_STATUS, 32'hFFFF_FFFF, 32'd0);
 +    end
 +
++    // a strobe at each edge of a minimum core reset, from the first that sees rst_n low to the fifth that sees it high
++    counted_edges = 0;
++    for (int position = 0; position < 9; position++) begin
++      strobe_in_core_reset(position, strobe_counted);
++      counted_edges += strobe_counted;
++    end
++    $display("strobes through a core reset: %0d of 9 edges counted", counted_edges);
++
 +    $display("REFUSED_SEEN judged on %0d STATUS reads", refused_seen_checks);
 +  endtask
 +
@@ -354,7 +428,7 @@
      void'($value$plusargs("test=%s", test_name));
      case_name = test_name;
      void'($value$plusargs("case=%s", case_name));
-@@ -1990,15 +2226,14 @@
+@@ -1990,15 +2300,14 @@
      end
      @(negedge clk);
  
