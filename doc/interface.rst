@@ -448,9 +448,11 @@ while refusals go on. The base and extended-life revisions read bit 4 as 0.
 A read returns the register's value in the cycle in which the core performs
 the access. A strobe that is sampled at the end of cycle c and refused is
 therefore seen by a read performed in cycle c + 2 or later, and not by one
-performed earlier. After a core reset, a strobe is counted from the edge at
-which ``mover_ready`` first rises, and one sampled before that edge is lost
-with the reset. STATUS and REFUSED are read by separate accesses, so a refusal
+performed earlier. After a core reset, the first strobe that is counted is
+one sampled at the fourth rising edge of ``clk`` at which ``rst_n`` is seen
+high. That edge raises ``mover_ready``, which is first seen at 1 at the
+fifth. A strobe sampled at an earlier edge, from edge 1 of the reset on, is
+lost with the reset and not counted. STATUS and REFUSED are read by separate accesses, so a refusal
 between them can give REFUSED_SEEN at 0 and then REFUSED above 0. REFUSED_SEEN
 at 1 followed by REFUSED at 0 means that a clearing write or a core reset came
 between the two reads. Firmware that must run on every revision reads REFUSED,

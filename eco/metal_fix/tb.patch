@@ -139,7 +139,7 @@
          if (!taken || beat_edge != first_ready_edge) begin
            fail($sformatf("marker after the first reset taken %0b at edge %0d, mover_ready first high at edge %0d",
                           taken, beat_edge, first_ready_edge));
-@@ -1953,9 +1984,288 @@
+@@ -1953,9 +1984,290 @@
      wait_idle(20000);
    endtask
  
@@ -216,9 +216,11 @@
 +    end
 +    ready_at = int'(first_ready_edge - reset_rise_edge) + 1;
 +
-+    // Up to the third edge that sees rst_n high mover_ready is 0, so a strobe there is lost with the reset.
-+    // After that a strobe counts from the first edge at which mover_ready is seen high, refused for ENABLE at 0.
-+    expected = position >= 7 && first_ready_edge > 0 && strobe_edge >= first_ready_edge;
++    // the fourth edge that sees rst_n high raises mover_ready and counts the first strobe, refused for ENABLE at 0
++    expected = position >= 7;
++    if (ready_at != 5) begin
++      fail($sformatf("mover_ready first seen high at edge %0d with rst_n seen high, expected 5", ready_at));
++    end
 +
 +    // what firmware reads afterwards
 +    refused_seen = -1;
@@ -428,7 +430,7 @@
      void'($value$plusargs("test=%s", test_name));
      case_name = test_name;
      void'($value$plusargs("case=%s", case_name));
-@@ -1990,15 +2300,14 @@
+@@ -1990,15 +2302,14 @@
      end
      @(negedge clk);
  
