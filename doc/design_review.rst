@@ -413,7 +413,8 @@ yet.
        held to 0.8 ns, and a longer leg takes the island's buffer. The
        metal-fix revision gets its own sign-off configuration with the base's
        limits.
-     - sign-off slack and electrical on the metal-fix revision, to be run
+     - sign-off slack and electrical on the metal-fix revision (runs, records
+       metal-fix-01 and release-02)
    * - M7
      - Metal5 may not change, so no new wire can jump up to break a long run
        on a lower layer, and the islands hold no antenna diode. A new net of
@@ -423,8 +424,8 @@ yet.
      - Each island holds one or two sg13g2_antennanp, unconnected until a
        fix needs one, and the metal fix's routes keep each lower-layer run
        short.
-     - sign-off antenna and ``make antenna-strict`` on the metal-fix GDS, to
-       be run
+     - sign-off antenna and ``make antenna-strict-metal-fix`` on the metal-fix
+       GDS (release-02); the diodes in the islands, to be done
    * - M8
      - The change names the metals that change and those that stay, but not
        the vias. Via4 joins Metal4 to the Metal5 stripes and signal wires, so
@@ -438,7 +439,8 @@ yet.
        ``base_layers`` and the layers Via4, Metal5, TopVia1 and TopMetal1 in
        its frozen table, and Integration asks the chip to refill only Metal1
        to Metal4.
-     - sign-off frozen check of the metal-fix revision, to be run
+     - sign-off frozen check of the metal-fix revision (metal-fix-01,
+       release-02)
    * - M9
      - A change that needs a register uses an island's flip-flop. Its reset
        pin is tied high, so a register that the core reset must clear needs
@@ -475,7 +477,8 @@ yet.
      - A fault count of the block lists the spares' faults as tied and
        untestable. A spare that a fix uses becomes testable through the scan
        flip-flops around it.
-     - a fault count of the rebuilt base, to be run
+     - ``make spare-faults`` on the rebuilt base, a count of the faults on
+       the spares' pins; a fault simulation of the block, to be run
    * - M12
      - Update strobe says that a strobe that fails a condition is refused and
        counted, and ENABLE is 0 in reset. A strobe while the core is in reset
@@ -491,8 +494,8 @@ yet.
        the next one is refused for ENABLE = 0 and counted, so bit 4 reads 1
        from the edge after its cycle.
      - ``+test=refused_seen`` with a strobe at each edge from the first at
-       which ``rst_n`` is seen low to the fifth at which it is seen high, to
-       be run
+       which ``rst_n`` is seen low to the fifth at which it is seen high
+       (``make metal-fix-bench``)
    * - M13
      - Register ring says only that a read returns the register's value. The
        answer is loaded in the cycle in which the core performs the access,
@@ -546,25 +549,44 @@ yet.
        changes, if one is planned, gets its metal ECO on the extended-life
        database, with that revision's limits and a sign-off configuration of
        its own.
-     - the plan's list of revisions, and that revision's ECO and sign-off if
-       it is planned, to be run
+     - the Plan's list of revisions (section Revisions); the later part's ECO
+       and sign-off, to be run
 
-Outcome of the rows so far. M1: base 1.1 carries the islands, and the metal
-fix is made on it (runs, record metal-fix-01); no whole sign-off of base 1.1
-has run yet. M2: reach is taken in a straight line, as the requirements state
-it, and base 1.1 has 171 islands of 1,970 cells (1.6%) with every row point
-within 150 um (runs, record spares-01). M3: every tie cell drives at most 8
-inputs (Plan, section Spare cells and decoupling). M4: the fix took seven
-spares of the two register-bank islands, which hold two NOR4 and two NAND4
-each. M5: the term is taken only in the cycle of the access, and sign-off's
-equiv and rtl checks passed on the revision's netlist against the patched
-RTL (metal-fix-01). M8: Via4 joins Metal5, TopVia1, TopMetal1, TopVia2 and
-TopMetal2 in the revision's frozen layers, and its own check found only
-Metal1 to Metal4 and Via1 to Via3 changed (metal-fix-01). M12 to M14:
-Interface, section Registers, now gives the cycle at which a read sees a
-refusal, the first counted strobe after a core reset and the pairs that a
-STATUS and a REFUSED read can show; ``+test=refused_seen`` covers reads and
-clearing writes stepped one cycle at a time around a refusal and core resets
-around it, but not each edge after a reset. M15: INFO is unchanged, and
-Interface tells firmware that must run on every revision to read REFUSED.
-M6, M7, M9, M10, M11 and M16 are open.
+Outcome of the rows. M1: base 1.1 carries the islands, and the metal fix is
+made on it (runs, record metal-fix-01). M2: reach is taken in a straight
+line, as the requirements state it, and base 1.1 has 171 islands of 1,970
+cells (1.6%) with every row point within 150 um (runs, record spares-01). M3:
+every tie cell drives at most 8 inputs (Plan, section Spare cells and
+decoupling). M4: the fix took seven spares of the two register-bank islands,
+which hold two NOR4 and two NAND4 each. M5: the term is taken only in the
+cycle of the access, and the equivalence checker proved the revision's
+routed netlist equal to the patched RTL (metal-fix-01). M6: the new gates
+stand 43 to 205 um from the middle of their inputs, the worst new net reaches
+0.909 ns, and sign-off's slack (39 of 39) and electrical (19 of 19) checks
+pass on the revision (metal-fix-01, release-02). M7: sign-off's antenna
+check and the router's find no violation on the revision, and the strict
+antenna deck's result is in release-02; the islands still hold no antenna
+diode, so a longer fix has no repair, and the row stays open. M8: Via4 joins
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 in the revision's frozen
+layers, and sign-off's frozen check passes 12 of 12 items with only Metal1
+to Metal4 and Via1 to Via3 changed (metal-fix-01). M11: ``make
+spare-faults`` counts the stuck-at faults on cell pins of the routed
+netlist; the unused spares hold 9,836 of 799,984 (1.23%), which no test can
+reach, and the spare flip-flops' 1,392 on their chain pins stay testable.
+That is a count of pins, not a fault simulation, so the block's coverage
+itself is still not measured. M12 to M14: Interface, section Registers, now
+gives the cycle at which a read sees a refusal, the first counted strobe
+after a core reset and the pairs that a STATUS and a REFUSED read can show;
+``+test=refused_seen`` covers reads and clearing writes stepped one cycle at
+a time around a refusal and core resets around it, and a strobe at each edge
+of a minimum core reset, from the first that sees ``rst_n`` low to the fifth
+that sees it high. Its first version read "counted from the edge at which
+``mover_ready`` first rises" as the first edge at which ``mover_ready`` is
+seen high and failed at the fourth edge that sees ``rst_n`` high, where the
+RTL counts the strobe as that edge raises ``mover_ready``. As the row's fix
+says, the edge is taken from the RTL: Interface, section Registers, now
+names the fourth edge, and the run passes with 2 of the 9 edges counted. M15: INFO is unchanged, and Interface tells firmware that must run on
+every revision to read REFUSED. M16: the Plan, section Revisions, names the
+three revisions of release 1.1 and plans the part with both changes for a
+later release. M7, M9, M10, M11 (the fault simulation) and M16 (the later
+part) are open.
