@@ -217,13 +217,16 @@ rules too.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions and places them under
-build/handoff, in base/ for the standard revision and extended_life/ for the
-extended-life revision. Every view is made from the revision's routed
-database, and the parasitics are those that sign-off extracted from it, so
-``make signoff`` (or ``make release``) comes first. The folders are make
-variables (HANDOFF_BASE_DIR, HANDOFF_ECO_DIR, HANDOFF_SIGNOFF_DIR and
-HANDOFF_DIR), so the same recipe serves any copy of the databases.
+``make handoff`` builds the views of the three revisions and places them
+under build/handoff, in base/, extended_life/ and metal_fix/. Every view is
+made from the revision's routed database, and the parasitics are those that
+sign-off extracted from it, so ``make signoff`` (or ``make release``) comes
+first. ``make handoff-base``, ``handoff-extended_life`` and
+``handoff-metal_fix`` build one revision. The folders are make variables
+(HANDOFF_BASE_DIR, HANDOFF_ECO_DIR, HANDOFF_METAL_FIX_DIR,
+HANDOFF_SIGNOFF_DIR and HANDOFF_DIR), so the same recipe serves any copy of
+the databases. The recipe takes the DEF that the revision's sign-off
+configuration names and that sign-off read, and stops if either differs.
 
 .. list-table::
    :header-rows: 1
