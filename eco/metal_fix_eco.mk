@@ -17,14 +17,18 @@ METAL_FIX_EXTRACTOR ?= openroad
 .PHONY: metal-fix-eco metal-fix-checks metal-fix-checks-test
 metal-fix-eco: $(METAL_FIX_ECO_DIR)/6_final.gds
 
-$(STAMPS)/metal-fix-eco.sha256: STAMP_FILES = $(METAL_FIX_BASE_DIR)/6_final.odb $(METAL_FIX_BASE_DIR)/6_final.def \
+# the stamp stays in the base's stamp folder, so that a sub-make with its own STAMPS (the
+# patched RTL's synthesis and proof) finds it and does not redo the ECO
+METAL_FIX_STAMP := build/stamps/metal-fix-eco.sha256
+
+$(METAL_FIX_STAMP): STAMP_FILES = $(METAL_FIX_BASE_DIR)/6_final.odb $(METAL_FIX_BASE_DIR)/6_final.def \
   constraints/func.sdc constraints/shift.sdc eco/metal_fix_eco.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.py \
   eco/metal_fix_final.tcl eco/extract.tcl
-$(STAMPS)/metal-fix-eco.sha256: STAMP_TEXT = $(METAL_FIX_ECO_DIR) $(TOOL_VERSIONS)
+$(METAL_FIX_STAMP): STAMP_TEXT = $(METAL_FIX_ECO_DIR) $(TOOL_VERSIONS)
 
 # the rewiring on the database, the changed nets routed in a session of their own with
 # every other net held, their wiring taken into the patched DEF, then the views and timing
-$(METAL_FIX_ECO_DIR)/6_final.def: $(STAMPS)/metal-fix-eco.sha256 $(FLOW_MEMORY_LIBS)
+$(METAL_FIX_ECO_DIR)/6_final.def: $(METAL_FIX_STAMP) $(FLOW_MEMORY_LIBS)
 	@rm -rf $(METAL_FIX_ECO_DIR)/6_final.* $(METAL_FIX_ECO_DIR)/reports
 	@mkdir -p $(METAL_FIX_ECO_DIR)
 	cp $(METAL_FIX_BASE_DIR)/6_final.odb $(METAL_FIX_ECO_DIR)/base.odb
