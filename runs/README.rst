@@ -474,10 +474,89 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `release-01 <release-01.rst>`__
 
-Runs on base 1.1, none of them a whole sign-off: `spares-01 <spares-01.rst>`__
-(spare islands and decoupling, the first trial's partial sign-off and the fix
-that followed) and `metal-fix-01 <metal-fix-01.rst>`__ (the metal-only ECO of
-STATUS bit 4 on spare gates).
+   * - spares-01e, base 1.1
+     - the flow with 171 spare islands and 5.54 nF of decoupling, to GDS; partial sign-off rec-base
+     - +0.740 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 5,216 tracks on 3,427 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 1.993
+     - 120,020
+     - 11 (slow, nominal RC), 45 (slow, sign-off's RC), 0 (fast)
+     - 0 and 0
+     - `spares-01 <spares-01.rst>`__
+
+   * - eco-02, extended-life on base 1.1
+     - the timing ECO on spares-01e; partial sign-off rec-ext
+     - +0.739 (sign-off)
+     - 0
+     - +0.057 (sign-off, 60 ps)
+     - not run (incremental)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - 0 and 0
+     - `eco-02 <eco-02.rst>`__
+
+   * - metal-fix-01, metal-fix on base 1.1
+     - the metal-only ECO on spares-01e; partial sign-off rec-mf
+     - +0.740 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not run (32 nets routed alone)
+     - 0
+     - 1.993
+     - 120,020
+     - as spares-01e
+     - 0 and 0
+     - `metal-fix-01 <metal-fix-01.rst>`__
+
+   * - release-02, base
+     - make release on a clean clone of commit f5ced18, flow to GDS: SIGNOFF PASS (release)
+     - +0.740 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - as spares-01e
+     - 0
+     - 1.993
+     - 120,020
+     - 11 (slow, nominal RC), 45 (slow, sign-off's RC), 0 (fast)
+     - 0 and 0
+     - `release-02 <release-02.rst>`__
+
+   * - release-02, extended-life
+     - the same command, ECO and release run of the revision: SIGNOFF PASS (release)
+     - +0.739 (sign-off)
+     - 0
+     - +0.057 (sign-off, 60 ps)
+     - not run (incremental)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - 0 and 0
+     - `release-02 <release-02.rst>`__
+
+   * - release-02, metal-fix
+     - the same command, metal-only ECO and release run of the revision: SIGNOFF PASS (release)
+     - +0.740 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not run (32 nets routed alone)
+     - 0
+     - 1.993
+     - 120,020
+     - as the base
+     - 0 and 0
+     - `release-02 <release-02.rst>`__
+
+Base 1.1 was built five times while spares-01 was made (spares-01a to
+spares-01e); the rows above are the last build, whose routed DEF every later
+run reproduced (eea039fe...). A first make release, on commit fb5c30c, signed
+off the base and the extended-life revision but lost the metal-fix
+revision's GDS before its sign-off (release-02, first attempt).
 
 Checks run on their own beside the flow runs: `drc-01 <drc-01.rst>`__ (the
 kit's extra DRC rules on the base revision), `antenna-01 <antenna-01.rst>`__
