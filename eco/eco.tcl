@@ -28,14 +28,115 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# clock wiring at the start
-# the detailed router takes up nets beside a change, frozen clock nets too, whatever their
-# dont_touch or wire type, so each one is compared with it at the end
-set clock_wiring {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-    dict set clock_wiring [$net getName] [list [[$net getWire] count] [[$net getWire] getLength]]
+# clock nets
+# both trees, from their ports through buffers, inverters and clock gates to every sink,
+# and any net that the tree builder marked as a clock
+proc clock_nets {} {
+  set found {}
+  set queue [lmap port {clk ring_clk} {[$::block findBTerm $port] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
   }
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set found [$net getName] 1
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+# a net's wiring as a sorted list of its shapes
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+proc wiring {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set items {}
+  $::shapes begin $wire
+  while {[$::shapes next $::shape]} {
+    if {[$::shape isVia]} {
+      set via [$::shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$::shape getVia]
+      }
+      lappend items [list via [$via getName] {*}[$::shape getViaXY]]
+    } else {
+      set box [$::shape getBox]
+      lappend items [list [[$::shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $items]
+}
+
+set clock_wiring {}
+foreach name [clock_nets] {
+  dict set clock_wiring $name [wiring [$block findNet $name]]
+}
+
+# held wiring
+# the detailed router takes up wires beside a change, frozen clock nets too, whatever their
+# dont_touch or wire type, but it keeps clear of special wiring; while it runs, each held
+# net becomes special with its shapes as special wires, and its own wire, detached, is
+# put back afterwards
+proc hold_wiring {names} {
+  set ::held {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $::shapes begin $wire
+    while {[$::shapes next $::shape]} {
+      if {[$::shape isVia]} {
+        set via [$::shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$::shape getVia]
+        }
+        odb::dbSBox_create $special $via {*}[$::shape getViaXY] NONE
+      } else {
+        set box [$::shape getBox]
+        odb::dbSBox_create $special [$::shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set ::held $name $wire
+  }
+  utl::info FLW 1014 "[dict size $::held] nets held as special wiring while the router runs"
+}
+
+proc release_wiring {} {
+  dict for {name wire} $::held {
+    set net [$::block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 1015 "the router wired the held net $name"
+    }
+    $wire attach $net
+  }
+  set ::held {}
 }
 
 # spare cells
@@ -71,6 +172,12 @@ if {[llength $spare_cells] > 0} {
   set_dont_touch [lmap name [dict keys $spare_nets] {sta::db_net_to_sta [$block findNet $name]}]
 }
 set shared [llength [lsearch -all [dict values $spare_nets] shared]]
+set held_nets [dict keys $clock_wiring]
+dict for {name kind} $spare_nets {
+  if {$kind eq "own"} {
+    lappend held_nets $name
+  }
+}
 utl::info FLW 1006 "[llength $spare_cells] spare cells kept, with [expr {[dict size $spare_nets] - $shared}] nets of their own and $shared shared with the logic"
 
 # modes and corners
@@ -638,7 +745,8 @@ proc strong_driver {driver} {
 
 # the clock tree, the grid and the macros are frozen
 proc frozen_driver {net driver} {
-  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK" || [dict exists $::clock_wiring [$db_net getName]]} {
     return "clock tree"
   }
   if {$driver ne "" && ![get_property $driver is_port] && [get_property [get_property $driver instance] is_macro]} {
@@ -966,7 +1074,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   global_route -end_incremental
+  hold_wiring $held_nets
   detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  release_wiring
   filler_placement [dict keys $fillers]
   global_connect
   set antennas [check_antennas -report_file $out/antennas_$round.rpt]
@@ -1005,6 +1115,18 @@ foreach scene {func_slow shift_slow} {
     dict set left "setup/$scene" "worst setup slack $slack ns"
   }
 }
+set moved 0
+dict for {name start} $clock_wiring {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict set left $name "clock net removed"
+    incr moved
+  } elseif {[wiring $net] ne $start} {
+    dict set left $name "clock net wiring changed"
+    incr moved
+  }
+}
+utl::info FLW 1008 "$moved of [dict size $clock_wiring] clock nets changed their wiring"
 if {$violations > 0} {
   dict set left router "$violations violations left by the router"
 }
@@ -1019,24 +1141,6 @@ dict for {name reason} $touched {
   puts $record "$name\t$reason"
 }
 close $record
-# clock nets that the router took up; such a net keeps its cells and pins, and its timing
-# counts in the figures above, so it is listed and not counted as a miss
-set record [open $out/eco_clock_reroutes.txt w]
-set rerouted 0
-dict for {name start} $clock_wiring {
-  set wire [[$block findNet $name] getWire]
-  set now {0 0}
-  if {$wire ne "NULL"} {
-    set now [list [$wire count] [$wire getLength]]
-  }
-  if {$now ne $start} {
-    puts $record [format "%s\t%d wire entries and %.1f um before, %d and %.1f um after" $name [lindex $start 0] \
-      [expr {[lindex $start 1] / double($dbu)}] [lindex $now 0] [expr {[lindex $now 1] / double($dbu)}]]
-    incr rerouted
-  }
-}
-close $record
-utl::info FLW 1008 "$rerouted of [dict size $clock_wiring] clock nets rerouted by the router"
 set record [open $out/eco_misses.txt w]
 dict for {name reason} $misses {
   puts $record "$name\t$reason"
