@@ -31,8 +31,12 @@ def read_def(path, spare):
     units = None
     current = None
     nets = NetReader(path, spare)
-    with open(path) as file:
+    offset = 0
+    # one character a byte, so that a net's statement can be read again by its offsets
+    with open(path, encoding="latin-1", newline="") as file:
         for line in file:
+            start = offset
+            offset += len(line)
             words = line.split()
             if not words:
                 continue
@@ -47,13 +51,13 @@ def read_def(path, spare):
                 continue
             if words[:2] == ["END", current]:
                 if current == "NETS":
-                    nets.finish()
+                    nets.finish(start)
                 else:
                     sections[current].append(None)
                 current = None
                 continue
             if current == "NETS":
-                nets.read(words)
+                nets.read(words, start)
             else:
                 sections[current].append(line)
     for name, lines in sections.items():
@@ -64,11 +68,15 @@ def read_def(path, spare):
     if units is None or not rows:
         raise DefError(f"{path}: no UNITS or ROW statements")
     found = {
+        "path": path,
         "units": units,
         "site": row_step(path, rows),
         "components": components(path, sections["COMPONENTS"][:-1]),
         "grid": special_wiring(path, sections["SPECIALNETS"][:-1]),
         "spare_nets": nets.kept,
+        "net_pins": nets.pins,
+        "net_spans": nets.spans,
+        "clock_marked": nets.clock,
     }
     counts = {"COMPONENTS": len(found["components"]), "SPECIALNETS": len(found["grid"]), "NETS": nets.count}
     for name, count in counts.items():
@@ -78,36 +86,51 @@ def read_def(path, spare):
 
 
 class NetReader:
-    """Keeps the pins of each net that joins a spare cell; the wiring is skipped."""
+    """Keeps the pins of every net, where its statement lies and whether it is marked USE CLOCK;
+    the wiring is skipped."""
 
     def __init__(self, path, spare):
         self.path = path
         self.spare = spare
         self.count = 0
         self.kept = {}
+        self.pins = {}
+        self.spans = {}
+        self.clock = set()
         self.name = None
-        self.pins = []
+        self.start = None
+        self.members = []
         self.open_pin = None
+        self.in_pins = False
         self.finished = False
 
-    def read(self, words):
+    def read(self, words, offset):
         if words[0] == "-":
-            if self.name is not None:
+            if self.in_pins:
                 raise DefError(f"{self.path}: net {self.name} has no end to its pins")
             if len(words) < 2:
                 raise DefError(f"{self.path}: net without a name")
+            self.end(offset)
             self.count += 1
             self.name = words[1]
-            self.pins = []
+            if self.name in self.pins:
+                raise DefError(f"{self.path}: net {self.name} given twice")
+            self.start = offset
+            self.members = []
+            self.in_pins = True
             words = words[2:]
         if self.name is None:
             return
-        for word in words:
+        if not self.in_pins:
+            if "USE" in words:
+                self.use(words)
+            return
+        for index, word in enumerate(words):
             if self.open_pin is not None:
                 if word == ")":
                     if len(self.open_pin) < 2:
                         raise DefError(f"{self.path}: unreadable pin of net {self.name}")
-                    self.pins.append((self.open_pin[0], self.open_pin[1]))
+                    self.members.append((sys.intern(self.open_pin[0]), sys.intern(self.open_pin[1])))
                     self.open_pin = None
                 else:
                     self.open_pin.append(word)
@@ -115,18 +138,30 @@ class NetReader:
                 self.open_pin = []
             elif word == "+" or word.endswith(";"):
                 self.close()
+                self.use(words[index:])
                 return
             else:
                 raise DefError(f"{self.path}: unreadable pins of net {self.name}: {' '.join(words)[:80]}")
 
-    def close(self):
-        if any(self.spare.match(cell) for cell, _ in self.pins):
-            self.kept[self.name] = frozenset(self.pins)
-        self.name = None
+    def use(self, words):
+        for index, word in enumerate(words[:-1]):
+            if word == "USE" and words[index + 1] == "CLOCK":
+                self.clock.add(self.name)
 
-    def finish(self):
-        if self.name is not None or self.open_pin is not None:
+    def close(self):
+        self.pins[self.name] = tuple(self.members)
+        if any(self.spare.match(cell) for cell, _ in self.members):
+            self.kept[self.name] = frozenset(self.members)
+        self.in_pins = False
+
+    def end(self, offset):
+        if self.name is not None:
+            self.spans[self.name] = (self.start, offset)
+
+    def finish(self, offset):
+        if self.in_pins or self.open_pin is not None:
             raise DefError(f"{self.path}: NETS ends inside the pins of a net")
+        self.end(offset)
         self.finished = True
 
 
@@ -178,10 +213,12 @@ def special_wiring(path, lines):
     return nets
 
 
-def read_areas(paths):
+def read_cells(paths):
     areas = {}
+    directions = {}
     for path in paths:
         master = None
+        pin = None
         with open(path) as file:
             for line in file:
                 words = line.split()
@@ -189,13 +226,19 @@ def read_areas(paths):
                     master = words[1]
                 elif words[:1] == ["SIZE"] and master is not None:
                     areas[master] = (float(words[1]) * float(words[3]), areas.get(master, (0, ""))[1])
-                elif words[:1] == ["CLASS"] and master is not None:
+                elif words[:1] == ["CLASS"] and master is not None and pin is None:
                     areas[master] = (areas.get(master, (0.0, ""))[0], words[1])
+                elif words[:1] == ["PIN"] and master is not None:
+                    pin = words[1]
+                elif words[:1] == ["DIRECTION"] and pin is not None:
+                    directions.setdefault(master, {})[pin] = words[1]
+                elif words[:1] == ["END"] and words[1:2] == [pin]:
+                    pin = None
                 elif words[:1] == ["END"] and words[1:2] == [master]:
                     master = None
     if not areas:
         raise DefError("no cell sizes in the LEF files")
-    return areas
+    return areas, directions
 
 
 def changes(base, eco, ignored):
@@ -356,7 +399,7 @@ def main():
                                      spare=re.compile(arguments.spare))
         base = read_def(arguments.start, options.spare)
         eco = read_def(arguments.revision, options.spare)
-        options.areas = read_areas(arguments.lef) if arguments.lef else {}
+        options.areas, options.directions = read_cells(arguments.lef) if arguments.lef else ({}, {})
         for name in arguments.check or list(CHECKS):
             if name == "hold_area" and not options.areas:
                 raise DefError("the hold buffer area needs --lef")
