@@ -373,12 +373,246 @@ def check_spares(base, eco, options):
     return False, detail + " (" + "; ".join(examples[:5]) + ")", "unchanged"
 
 
+def clock_nets(design, options):
+    pins = design["net_pins"]
+    masters = {name: value[0] for name, value in design["components"].items()}
+    tree_masters = {master for master in set(masters.values()) if options.clock_cells.match(master)}
+    for master in sorted(tree_masters):
+        if not any(direction == "OUTPUT" for direction in options.directions.get(master, {}).values()):
+            raise DefError(f"no output pin of {master} in the LEF files")
+    roots = {}
+    outputs = {}
+    for net, members in pins.items():
+        for cell, pin in members:
+            if cell == "PIN":
+                if pin in options.clock_ports:
+                    roots.setdefault(pin, []).append(net)
+            elif masters.get(cell) in tree_masters and options.directions[masters[cell]].get(pin) == "OUTPUT":
+                outputs.setdefault(cell, []).append(net)
+
+    # trace from the ports through the tree's cells
+    traced = set()
+    tree = {}
+    sinks = set()
+    waiting = [net for port in options.clock_ports for net in roots.get(port, [])]
+    while waiting:
+        net = waiting.pop()
+        if net in traced:
+            continue
+        traced.add(net)
+        for cell, pin in pins[net]:
+            master = masters.get(cell)
+            direction = options.directions.get(master, {}).get(pin)
+            if master in tree_masters and direction == "INPUT":
+                tree[cell] = master
+                waiting.extend(outputs.get(cell, []))
+            elif cell != "PIN" and direction != "OUTPUT":
+                sinks.add((cell, pin))
+    return traced, roots, tree, sinks
+
+
+# a wire that goes on from a via keeps the via in its layer key, because the via's other
+# layer is named only in the technology LEF; the router writes every wire as a path of its
+# own, so its output never has such a wire
+def net_statement(path, text):
+    words = text.split()
+    if words and words[-1] != ";" and words[-1].endswith(";"):
+        words[-1:] = [words[-1][:-1], ";"]
+    if len(words) < 3 or words[0] != "-" or words[-1] != ";" or ";" in words[:-1]:
+        raise DefError(f"{path}: net statement not read as one: {' '.join(words)[:80]}")
+    name = words[1]
+    pins = Counter()
+    shapes = Counter()
+    attributes = Counter()
+    index = 2
+    try:
+        while words[index] == "(":
+            end = words.index(")", index)
+            if end - index < 3:
+                raise DefError(f"{path}: unreadable pin of net {name}")
+            pins[(words[index + 1], words[index + 2])] += 1
+            index = end + 1
+        while words[index] == "+":
+            end = index + 2
+            while words[end] not in ("+", ";"):
+                end += 1
+            keyword, body = words[index + 1], words[index + 2:end]
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                wiring(path, name, keyword, body, shapes)
+            else:
+                attributes[(keyword, " ".join(body))] += 1
+            index = end
+        if index != len(words) - 1:
+            raise DefError(f"{path}: unreadable net {name}: {' '.join(words[index:index + 8])}")
+    except (IndexError, ValueError):
+        raise DefError(f"{path}: unreadable net {name} near word {index}: {' '.join(words[index:index + 8])}")
+    return name, pins, shapes, attributes
+
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def wiring(path, name, status, body, shapes):
+    paths = []
+    for word in body:
+        if word == "NEW" or not paths:
+            paths.append([])
+        if word != "NEW":
+            paths[-1].append(word)
+    for words in paths:
+        layer = words[0]
+        rule = []
+        index = 1
+        while index < len(words) and words[index] in ("TAPER", "TAPERRULE", "STYLE"):
+            step = 1 if words[index] == "TAPER" else 2
+            rule.extend(words[index:index + step])
+            index += step
+        rule = " ".join(rule)
+        point = None
+        mask = ""
+        elements = 0
+        while index < len(words):
+            word = words[index]
+            if word == "MASK":
+                mask = words[index + 1]
+                index += 2
+                continue
+            if word in ("(", "VIRTUAL"):
+                start = index + (word == "VIRTUAL")
+                end = words.index(")", start)
+                values = words[start + 1:end]
+                if words[start] != "(" or len(values) not in (2, 3) or (word == "VIRTUAL" and len(values) != 2):
+                    raise DefError(f"{path}: unreadable point in net {name}: {' '.join(words[index:end + 1])}")
+                if point is None and ("*" in values[:2] or word == "VIRTUAL"):
+                    raise DefError(f"{path}: net {name} starts a path without a point: {' '.join(words[:end + 1])}")
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                new = (x, y, values[2] if len(values) == 3 else "")
+                if word == "VIRTUAL":
+                    shapes[(status, "virtual", layer, rule, *sorted((point, new)))] += 1
+                    elements += 1
+                elif point is not None:
+                    shapes[(status, "wire", layer, rule, mask, *sorted((point, new)))] += 1
+                    elements += 1
+                point = new
+                index = end + 1
+            elif word == "RECT":
+                values = words[index + 2:index + 6]
+                if point is None or words[index + 1] != "(" or words[index + 6] != ")":
+                    raise DefError(f"{path}: unreadable RECT in net {name}: {' '.join(words[index:index + 7])}")
+                left, bottom, right, top = (int(value) for value in values)
+                shapes[(status, "rect", layer, rule, mask, point[0] + left, point[1] + bottom,
+                        point[0] + right, point[1] + top)] += 1
+                elements += 1
+                index += 7
+            else:
+                if point is None or word in ("+", ";", ")"):
+                    raise DefError(f"{path}: unreadable wiring of net {name}: {' '.join(words[:index + 1])[:80]}")
+                orientation = words[index + 1] if words[index + 1:index + 2] and words[index + 1] in ORIENTATIONS else ""
+                shapes[(status, "via", word, rule, mask, point[0], point[1], orientation)] += 1
+                elements += 1
+                layer = f"{layer} {word}"
+                index += 1 + bool(orientation)
+            mask = ""
+        if not elements and point is not None:
+            shapes[(status, "point", layer, rule, point)] += 1
+
+
+def read_nets(design, names):
+    found = {}
+    spans = design["net_spans"]
+    with open(design["path"], "rb") as file:
+        for name in sorted(names, key=lambda net: spans[net][0]):
+            start, end = spans[name]
+            file.seek(start)
+            statement = net_statement(design["path"], file.read(end - start).decode("latin-1"))
+            if statement[0] != name:
+                raise DefError(f"{design['path']}: net {name} not found where it was read")
+            found[name] = statement[1:]
+    return found
+
+
+def shape_count(shapes):
+    return sum(shapes.values())
+
+
+def listed(items, count=3):
+    return " ".join(sorted(items)[:count]) or "none"
+
+
+def net_change(before, after):
+    (old_pins, old_shapes, old_attributes), (new_pins, new_shapes, new_attributes) = before, after
+    parts = []
+    lost, gained = old_shapes - new_shapes, new_shapes - old_shapes
+    if lost or gained:
+        unmarked = Counter({shape[1:]: count for shape, count in lost.items()})
+        if unmarked == Counter({shape[1:]: count for shape, count in gained.items()}):
+            statuses = sorted({shape[0] for shape in lost}), sorted({shape[0] for shape in gained})
+            parts.append(f"same shapes, {' '.join(statuses[0])} now {' '.join(statuses[1])}")
+        else:
+            parts.append(f"{shape_count(lost)} shapes only in the start, {shape_count(gained)} only in the revision "
+                         f"(of {shape_count(old_shapes)} and {shape_count(new_shapes)})")
+    lost, gained = old_pins - new_pins, new_pins - old_pins
+    if lost or gained:
+        parts.append(f"pins lost {listed(f'{cell}/{pin}' for cell, pin in lost)}, "
+                     f"gained {listed(f'{cell}/{pin}' for cell, pin in gained)}")
+    lost, gained = old_attributes - new_attributes, new_attributes - old_attributes
+    if lost or gained:
+        parts.append(f"properties lost {listed(f'{key} {value}'.strip() for key, value in lost)}, "
+                     f"gained {listed(f'{key} {value}'.strip() for key, value in gained)}")
+    return ", ".join(parts)
+
+
+def check_clock_wiring(base, eco, options):
+    if not options.directions:
+        raise DefError("the clock-net trace needs --lef")
+
+    # clock nets of the start
+    # a net is held when the trace reaches it or the DEF marks it USE CLOCK, so that neither a
+    # lost mark nor a tree cell outside --clock-cells leaves a net of the trees unchecked
+    traced, roots, tree, sinks = clock_nets(base, options)
+    missing_ports = [port for port in options.clock_ports if port not in roots]
+    if missing_ports:
+        return False, f"no net on port {', '.join(missing_ports)} in the start", "unchanged"
+    marked = base["clock_marked"]
+    clocks = traced | marked
+    summary = (f"{len(traced)} traced from {' and '.join(options.clock_ports)} through {len(tree)} cells to "
+               f"{len(sinks)} sinks, {len(marked)} marked USE CLOCK, {len(clocks)} in their union")
+    notes = ["tree cells: " + ", ".join(f"{master} {count}" for master, count in Counter(tree.values()).most_common())]
+    if traced != marked:
+        notes.append(f"traced only: {len(traced - marked)} ({listed(traced - marked, 5)}), "
+                     f"marked only: {len(marked - traced)} ({listed(marked - traced, 5)})")
+
+    # each one against the revision
+    eco_traced = clock_nets(eco, options)[0]
+    present = clocks & set(eco["net_pins"])
+    faults = [(name, "missing in the revision") for name in sorted(clocks - present)]
+    faults.extend((name, "a clock net only in the revision")
+                  for name in sorted((eco_traced | eco["clock_marked"]) - clocks))
+    before, after = read_nets(base, present), read_nets(eco, present)
+    for name in sorted(present):
+        change = net_change(before[name], after[name])
+        if change:
+            faults.append((name, change))
+
+    shapes = sum(shape_count(wires) for _, wires, _ in before.values())
+    connections = sum(shape_count(pins) for pins, _, _ in before.values())
+    if not faults:
+        return True, f"{len(clocks)} clock nets, {shapes} shapes and {connections} pins unchanged ({summary})", \
+            "unchanged", notes
+    shown = [f"{name}: {change}" for name, change in faults[:20]]
+    if len(faults) > 20:
+        shown.append(f"and {len(faults) - 20} more")
+    return False, f"{len(faults)} of {len(clocks)} clock nets changed ({summary})", "unchanged", notes + shown
+
+
 CHECKS = {
     "touched": check_touched,
     "hold_area": check_hold_area,
     "moves": check_moves,
     "grid": check_grid,
     "spares": check_spares,
+    "clock_wiring": check_clock_wiring,
 }
 
 
@@ -391,20 +625,27 @@ def main():
     parser.add_argument("--ignore", default=r"sg13g2_(fill|decap)_", help="masters left out of every count")
     parser.add_argument("--hold", default=r"eco_hold_", help="names of the revision's hold buffers")
     parser.add_argument("--spare", default=r"spare_", help="names of the spare cells")
+    parser.add_argument("--clock-port", action="append", help="root of a clock tree, default: clk and ring_clk")
+    parser.add_argument("--clock-cells", default=r"sg13g2_(buf|inv|lgcp|slgcp)_",
+                        help="masters that carry a clock from an input to their outputs")
     arguments = parser.parse_args()
 
     failed = 0
     try:
         options = argparse.Namespace(ignored=re.compile(arguments.ignore), hold=re.compile(arguments.hold),
-                                     spare=re.compile(arguments.spare))
+                                     spare=re.compile(arguments.spare),
+                                     clock_ports=arguments.clock_port or ["clk", "ring_clk"],
+                                     clock_cells=re.compile(arguments.clock_cells))
         base = read_def(arguments.start, options.spare)
         eco = read_def(arguments.revision, options.spare)
         options.areas, options.directions = read_cells(arguments.lef) if arguments.lef else ({}, {})
         for name in arguments.check or list(CHECKS):
             if name == "hold_area" and not options.areas:
                 raise DefError("the hold buffer area needs --lef")
-            passed, detail, target = CHECKS[name](base, eco, options)
+            passed, detail, target, *notes = CHECKS[name](base, eco, options)
             print(f"{name}: {'pass' if passed else 'FAIL'}, {detail}, target {target}")
+            for line in notes[0] if notes else []:
+                print(f"  {line}")
             failed += not passed
     except (DefError, OSError, ValueError) as error:
         print(f"revision check: FAIL, {error}")

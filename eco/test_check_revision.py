@@ -26,6 +26,42 @@ MACRO sg13g2_fill_1
   CLASS CORE SPACER ;
   SIZE 0.48 BY 3.78 ;
 END sg13g2_fill_1
+MACRO sg13g2_buf_8
+  CLASS CORE ;
+  SIZE 6.24 BY 3.78 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN X
+    DIRECTION OUTPUT ;
+  END X
+END sg13g2_buf_8
+MACRO sg13g2_inv_4
+  CLASS CORE ;
+  SIZE 2.88 BY 3.78 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END sg13g2_inv_4
+MACRO sg13g2_slgcp_1
+  CLASS CORE ;
+  SIZE 8.16 BY 3.78 ;
+  PIN GATE
+    DIRECTION INPUT ;
+  END GATE
+  PIN SCE
+    DIRECTION INPUT ;
+  END SCE
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN GCLK
+    DIRECTION OUTPUT ;
+  END GCLK
+END sg13g2_slgcp_1
 """
 
 GRID = [
@@ -40,6 +76,8 @@ GRID = [
 
 def cells(count):
     found = {f"u{index}": ["cell_1", 480 * 10 * index, 0] for index in range(count)}
+    for index, master in zip(range(190, 194), ["sg13g2_buf_8", "sg13g2_slgcp_1", "sg13g2_inv_4", "sg13g2_buf_8"]):
+        found[f"u{index}"][0] = master
     found["spare_0_tielo"] = ["sg13g2_tielo", 480 * 3000, 0, "FIXED"]
     found["spare_0_nand_0"] = ["cell_1", 480 * 3004, 0, "FIXED"]
     found["spare_0_inverter_0"] = ["cell_1", 480 * 3008, 0, "FIXED"]
@@ -47,18 +85,48 @@ def cells(count):
     return found
 
 
-# an island's tie net, and two nets of the logic, one of them with its pins on two lines
-# and the scan input of a spare flip-flop
+# an island's tie net, two nets of the logic, one of them with its pins on two lines
+# and the scan input of a spare flip-flop, and the two clock trees; gated_clock_n is
+# not marked USE CLOCK and test_clock, driven by a cell of the logic, is
 def nets():
     return {
         "spare_0_low": [("spare_0_tielo", "L_LO"), ("spare_0_nand_0", "A"), ("spare_0_nand_0", "B"),
                         ("spare_0_inverter_0", "A")],
         "n_0": [("u0", "X"), ("u1", "A")],
         "n_1": [("u1", "X"), ("u2", "A"), ("spare_0_flop_0", "SCD"), ("u3", "A"), ("PIN", "out")],
+        "clk": [("PIN", "clk"), ("u190", "A")],
+        "clock_root": [("u190", "X"), ("u191", "CLK"), ("u20", "CLK"), ("u21", "CLK")],
+        "clock_enable": [("u4", "X"), ("u191", "GATE")],
+        "gated_clock": [("u191", "GCLK"), ("u192", "A")],
+        "gated_clock_n": [("u192", "Y"), ("u22", "CLK"), ("u23", "CLK")],
+        "ring_clk": [("PIN", "ring_clk"), ("u193", "A")],
+        "ring_clock": [("u193", "X"), ("u24", "CLK")],
+        "test_clock": [("u194", "X"), ("u25", "CLK")],
     }
 
 
-def write_def(path, components, grid=GRID, sections=("COMPONENTS", "SPECIALNETS", "NETS"), wiring=None):
+SIGNAL_ROUTE = ("SIGNAL", ["+ ROUTED Metal2 ( 1000 2000 ) ( * 3000 )", "NEW Metal1 ( 1000 2000 ) Via1_YX"])
+
+ROUTES = {
+    "clk": ("CLOCK", ["+ ROUTED Metal3 TAPER ( 0 2000 ) ( 91200 * )", "NEW Metal2 ( 91200 2000 ) Via2_YX",
+                      "NEW Metal1 ( 91200 2000 ) Via1_XY"]),
+    "clock_root": ("CLOCK", ["+ ROUTED Metal3 ( 91200 2000 ) ( 100000 * )",
+                             "NEW Metal2 ( 100000 2000 ) ( * 6000 100 )",
+                             "NEW Metal2 ( 100000 2000 ) Via2_YX",
+                             "NEW Metal1 TAPER ( 100000 6000 ) Via1_XY",
+                             "NEW Metal2 ( 100000 6000 ) RECT ( -100 45 100 565 )"]),
+    "gated_clock": ("CLOCK", ["+ ROUTED Metal2 ( 91680 3000 ) ( * 8000 ) ( 92160 * )",
+                              "NEW Metal1 ( 92160 8000 ) Via1_XY",
+                              "NEW Metal2 ( 92160 8000 ) VIRTUAL ( 92640 8000 ) ( * 9000 )"]),
+    "gated_clock_n": ("SIGNAL", ["+ ROUTED Metal2 ( 92160 1000 ) ( 105600 * )"]),
+    "ring_clk": ("CLOCK", ["+ ROUTED Metal4 ( 0 5000 ) ( 92640 * )"]),
+    "ring_clock": ("CLOCK", ["+ ROUTED Metal2 ( 92640 5000 ) ( 115200 * )"]),
+    "test_clock": ("CLOCK", ["+ ROUTED Metal2 ( 93120 7000 ) ( 120000 * )"]),
+}
+
+
+def write_def(path, components, grid=GRID, sections=("COMPONENTS", "SPECIALNETS", "NETS"), wiring=None,
+              routes=None):
     lines = ["VERSION 5.8 ;", "DESIGN top ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 2000000 100000 ) ;",
              "ROW ROW_0 CoreSite 0 0 N DO 4000 BY 1 STEP 480 0 ;"]
@@ -73,27 +141,30 @@ def write_def(path, components, grid=GRID, sections=("COMPONENTS", "SPECIALNETS"
         lines.append("END SPECIALNETS")
     if "NETS" in sections:
         wiring = nets() if wiring is None else wiring
+        routes = {**ROUTES, **(routes or {})}
         lines.append(f"NETS {len(wiring)} ;")
         for name, pins in wiring.items():
             text = [f"( {cell} {pin} )" for cell, pin in pins]
             lines.append(f"    - {name} {' '.join(text[:2])}")
             if text[2:]:
                 lines.append(f"      {' '.join(text[2:])}")
-            lines.append("      + USE SIGNAL")
-            lines.append("      + ROUTED Metal2 ( 1000 2000 ) ( * 3000 )")
-            lines.append("      NEW Metal1 ( 1000 2000 ) Via1_YX ;")
+            use, route = routes.get(name, SIGNAL_ROUTE)
+            lines.append(f"      + USE {use}")
+            lines.extend(f"      {line}" for line in route)
+            lines[-1] += " ;"
         lines.append("END NETS")
     lines.append("END DESIGN")
     path.write_text("\n".join(lines) + "\n")
 
 
-def run(tmp_path, revision, *checks, options=()):
+def run(tmp_path, revision, *checks, options=(), start=None):
     lef = tmp_path / "cells.lef"
     lef.write_text(LEF)
-    start = tmp_path / "start.def"
-    base = cells(200)
-    base["filler_0"] = ["sg13g2_fill_1", 480 * 7, 0]
-    write_def(start, base)
+    if start is None:
+        start = tmp_path / "start.def"
+        base = cells(200)
+        base["filler_0"] = ["sg13g2_fill_1", 480 * 7, 0]
+        write_def(start, base)
     arguments = [sys.executable, str(SCRIPT), "--start", str(start), "--revision", str(revision),
                  "--lef", str(lef)]
     for check in checks:
@@ -121,7 +192,10 @@ def test_a_small_revision_passes(tmp_path):
     assert "largest move 3.0 sites" in output
     assert ("spares: pass, 4 spare instances and the 5 connections of their pins unchanged, "
             "1 nets of spares alone and 1 shared with the logic") in output
-    assert output.count(": pass") == 5
+    assert ("clock_wiring: pass, 7 clock nets, 17 shapes and 17 pins unchanged (6 traced from clk and ring_clk "
+            "through 4 cells to 5 sinks, 6 marked USE CLOCK, 7 in their union)") in output
+    assert "traced only: 1 (gated_clock_n), marked only: 1 (test_clock)" in output
+    assert output.count(": pass") == 6
 
 
 def test_too_many_touched_cells_fail(tmp_path):
@@ -275,11 +349,11 @@ def test_a_missing_net_section_fails(tmp_path):
 
 def test_a_net_count_that_disagrees_fails(tmp_path):
     write_def(tmp_path / "eco.def", good_revision())
-    text = (tmp_path / "eco.def").read_text().replace("NETS 3 ;", "NETS 4 ;")
+    text = (tmp_path / "eco.def").read_text().replace("NETS 11 ;", "NETS 12 ;")
     (tmp_path / "eco.def").write_text(text)
     status, output = run(tmp_path, tmp_path / "eco.def", "spares")
     assert status == 2
-    assert "NETS declares 4 entries and holds 3" in output
+    assert "NETS declares 12 entries and holds 11" in output
 
 
 def test_unreadable_pins_of_a_net_fail(tmp_path):
@@ -311,3 +385,157 @@ def test_a_spare_pin_moved_behind_a_repair_buffer_fails(tmp_path):
     assert status == 1
     assert "spares: FAIL, 1 of 4 spare instances changed: 1 used" in output
     assert "spare_0_flop_0 SCD on net eco_buffer_net_2 (was n_1)" in output
+
+
+def changed_routes(net, old, new):
+    use, lines = ROUTES[net]
+    text = "\n".join(lines)
+    assert old in text
+    return {net: (use, text.replace(old, new).split("\n"))}
+
+
+def test_unchanged_clock_wiring_written_in_another_order_passes(tmp_path):
+    routes = {
+        "clock_root": ("CLOCK", ["+ ROUTED Metal2 ( 100000 6000 ) RECT ( -100 45 100 565 )",
+                                 "NEW Metal1 TAPER ( 100000 6000 ) Via1_XY",
+                                 "NEW Metal2 ( 100000 6000 100 ) ( * 2000 )",
+                                 "NEW Metal1 ( 100000 2000 ) Via2_YX",
+                                 "NEW Metal3 ( 100000 2000 ) ( 91200 * )"]),
+        "gated_clock": ("CLOCK", ["+ ROUTED Metal2 ( 92160 8000 ) VIRTUAL ( 92640 8000 ) ( * 9000 )",
+                                  "NEW Metal2 ( 92160 8000 ) ( 91680 * )",
+                                  "NEW Metal1 ( 92160 8000 ) Via1_XY",
+                                  "NEW Metal2 ( 91680 8000 ) ( * 3000 )"]),
+    }
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 0, output
+    assert "clock_wiring: pass, 7 clock nets, 17 shapes and 17 pins unchanged" in output
+
+
+@pytest.mark.parametrize("net, old, new, shapes", [
+    ("clock_root", "( 100000 2000 ) ( * 6000 100 )", "( 100480 2000 ) ( * 6000 100 )", 1),
+    ("clock_root", "( * 6000 100 )", "( * 6000 )", 1),
+    ("clock_root", "Metal3 ( 91200 2000 )", "Metal5 ( 91200 2000 )", 1),
+    ("clock_root", "RECT ( -100 45 100 565 )", "RECT ( -100 45 100 600 )", 1),
+    ("clock_root", "NEW Metal1 TAPER", "NEW Metal1", 1),
+    ("clk", "Metal3 TAPER", "Metal3", 1),
+    ("gated_clock", "( 91680 3000 ) ( * 8000 )", "( 91680 3480 ) ( * 8000 )", 1),
+    ("gated_clock", "VIRTUAL ( 92640 8000 )", "VIRTUAL ( 92640 8480 )", 2),
+    ("gated_clock_n", "( 105600 * )", "( 106080 * )", 1),
+    ("test_clock", "( 93120 7000 )", "( 93120 7480 )", 1),
+])
+def test_a_moved_clock_wire_fails(tmp_path, net, old, new, shapes):
+    write_def(tmp_path / "eco.def", good_revision(), routes=changed_routes(net, old, new))
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "clock_wiring: FAIL, 1 of 7 clock nets changed" in output
+    assert f"  {net}: {shapes} shapes only in the start, {shapes} only in the revision" in output
+
+
+def test_an_added_clock_via_fails(tmp_path):
+    routes = changed_routes("clock_root", "NEW Metal2 ( 100000 2000 ) Via2_YX",
+                            "NEW Metal2 ( 100000 2000 ) Via2_YX\nNEW Metal3 ( 100000 2000 ) Via3_XY")
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "clock_root: 0 shapes only in the start, 1 only in the revision (of 5 and 6)" in output
+
+
+def test_a_removed_clock_via_fails(tmp_path):
+    routes = changed_routes("clk", "\nNEW Metal1 ( 91200 2000 ) Via1_XY", "")
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "clk: 1 shapes only in the start, 0 only in the revision (of 3 and 2)" in output
+
+
+def test_a_clock_sink_moved_to_another_net_fails(tmp_path):
+    wiring = nets()
+    wiring["clock_root"].remove(("u21", "CLK"))
+    wiring["gated_clock_n"].append(("u21", "CLK"))
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "clock_wiring: FAIL, 2 of 7 clock nets changed" in output
+    assert "clock_root: pins lost u21/CLK, gained none" in output
+    assert "gated_clock_n: pins lost none, gained u21/CLK" in output
+
+
+def test_a_buffer_added_to_a_clock_net_fails(tmp_path):
+    revision = good_revision()
+    revision["eco_buffer_3"] = ["sg13g2_buf_8", 480 * 540, 0]
+    wiring = nets()
+    wiring["ring_clock"] = [("u193", "X"), ("eco_buffer_3", "A")]
+    wiring["eco_buffer_net_3"] = [("eco_buffer_3", "X"), ("u24", "CLK")]
+    write_def(tmp_path / "eco.def", revision, wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "eco_buffer_net_3: a clock net only in the revision" in output
+    assert "ring_clock: pins lost u24/CLK, gained eco_buffer_3/A" in output
+
+
+def test_a_signal_wiring_change_leaves_the_clock_wiring_check_passing(tmp_path):
+    routes = {"n_0": ("SIGNAL", ["+ ROUTED Metal2 ( 1000 2000 ) ( * 3480 )", "NEW Metal1 ( 1000 2000 ) Via1_YX",
+                                 "NEW Metal2 ( 1000 3480 ) Via2_YX"]),
+              "clock_enable": ("SIGNAL", ["+ ROUTED Metal3 ( 1000 2000 ) ( 5000 * )"])}
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 0, output
+    assert "clock_wiring: pass" in output
+
+
+def test_a_missing_clock_net_fails(tmp_path):
+    wiring = nets()
+    wiring["ring_clock_1"] = wiring.pop("ring_clock")
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring, routes={"ring_clock_1": ROUTES["ring_clock"]})
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "ring_clock: missing in the revision" in output
+    assert "ring_clock_1: a clock net only in the revision" in output
+
+
+def test_a_clock_wiring_status_change_fails(tmp_path):
+    routes = changed_routes("ring_clk", "+ ROUTED", "+ FIXED")
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "ring_clk: same shapes, ROUTED now FIXED" in output
+
+
+def test_a_changed_clock_rule_fails(tmp_path):
+    routes = changed_routes("clk", "+ ROUTED", "+ NONDEFAULTRULE CTS_NDR_0\n+ ROUTED")
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 1
+    assert "clk: properties lost none, gained NONDEFAULTRULE CTS_NDR_0" in output
+
+
+def test_many_changed_clock_nets_are_listed_twenty_at_most(tmp_path):
+    start_nets, revision_nets, routes = nets(), nets(), {}
+    for index in range(30):
+        start_nets[f"clock_leaf_{index}"] = [("u190", "X"), (f"u{30 + index}", "CLK")]
+        revision_nets[f"clock_leaf_{index}"] = [("u190", "X"), (f"u{30 + index}", "CLK")]
+        routes[f"clock_leaf_{index}"] = ("CLOCK", [f"+ ROUTED Metal2 ( 91200 {index * 480} ) ( 96000 * )"])
+    write_def(tmp_path / "start.def", cells(200), wiring=start_nets, routes=routes)
+    routes = {name: ("CLOCK", [line.replace("96000", "96480") for line in lines]) for name, (_, lines) in routes.items()}
+    write_def(tmp_path / "eco.def", cells(200), wiring=revision_nets, routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring", start=tmp_path / "start.def")
+    assert status == 1
+    assert "clock_wiring: FAIL, 30 of 37 clock nets changed" in output
+    assert output.count("shapes only in the start") == 20
+    assert "  and 10 more" in output
+
+
+def test_unreadable_clock_wiring_fails(tmp_path):
+    routes = changed_routes("clock_root", "( * 6000 100 )", "( * )")
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring")
+    assert status == 2
+    assert "unreadable point in net clock_root" in output
+
+
+def test_a_start_without_a_clock_port_fails(tmp_path):
+    write_def(tmp_path / "eco.def", good_revision())
+    status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring", options=["--clock-port", "scan_clk"])
+    assert status == 1
+    assert "clock_wiring: FAIL, no net on port scan_clk in the start" in output
