@@ -2,7 +2,7 @@ lassign $argv netlist reports stages sdc
 set sources [lrange $argv 4 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # slow corner, cells first for the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib

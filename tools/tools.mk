@@ -32,11 +32,13 @@ rtl-lint: $(RTL)
 
 # synthesis
 # $(1) folder, $(2) sources; the netlist is FOLDER/$(TOP).v
+SYNTH_THREADS ?= 8
+
 define synthesize
 	@rm -rf $(1)/stages $(1)/reports $(1)/$(TOP).v
 	@mkdir -p $(1)/stages $(1)/reports
 	@echo "synthesis of $(TOP) into $(1)"
-	@$(GATESYN) tools/synth.tcl $(1)/$(TOP).v $(1)/reports $(1)/stages constraints/func.sdc $(2) \
+	@SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(1)/$(TOP).v $(1)/reports $(1)/stages constraints/func.sdc $(2) \
 	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR)' $(1)/synth.log || true
 	@$(PYTHON) tools/synth_summary.py $(1)/reports $(1)/synth.log | tee $(1)/summary.txt
@@ -73,6 +75,7 @@ $(foreach lanes,8 16,$(eval $(call lane_build,$(lanes))))
 EQCHECK_DIR = $(realpath build)/synth/eqcheck
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_NAME = $(basename $(notdir $(NETLIST)))
+EQCHECK_THREADS ?= 4
 REFERENCE_DIR := $(SYNTH_DIR)/reference
 
 $(STAMPS)/reference.sha256: STAMP_FILES = $(RTL) tools/tools.mk
@@ -99,7 +102,7 @@ eqcheck: $(REFERENCE_DIR)/$(TOP).v $(SYNTH_DIR)/$(TOP).v $(NETLIST)
 	if [ $$reference = $(REFERENCE_DIR)/$(TOP).v ]; then cp $(NETLIST) $$work/in/netlist.v; \
 	else $(PYTHON) tools/remove_outputs.py $(NETLIST) $$work/in/netlist.v $(TOP) scan_out || exit 1; fi; \
 	liberty=$$(printf "'%s', " $(SLOW_LIBERTY)); \
-	sed "s|@LIBERTY@|$${liberty%, }|" tools/eqcheck.yaml.in > $$work/job.yaml; \
+	sed -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck.yaml.in > $$work/job.yaml; \
 	echo "eqcheck: $(NETLIST) against the RTL in $$work"; \
 	start=$$(date +%s); \
 	(cd $$work && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
