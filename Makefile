@@ -27,6 +27,7 @@ include tests/mutant_proofs/proofs.mk
 include eco/eco.mk
 include eco/metal_fix.mk
 include eco/metal_fix_eco.mk
+include eco/spare_register.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
