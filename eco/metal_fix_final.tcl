@@ -131,7 +131,9 @@ proc slew_violations {} {
 # figures of the whole layout, then of the paths through the new nets
 set misses {}
 set summary [open $out/metal_fix_timing.txt w]
-set patch [get_nets metal_fix_*]
+# the nets of the patch, by default the metal-fix revision's new nets
+set patch_nets [expr {[info exists ::env(METAL_FIX_PATCH_NETS)] ? $::env(METAL_FIX_PATCH_NETS) : "metal_fix_*"}]
+set patch [get_nets $patch_nets]
 foreach scene $timed_scenes {
   set setup [worst_slack max $scene]
   set hold [worst_slack min $scene]
@@ -212,3 +214,8 @@ foreach scene $timed_scenes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes rules_slow \
   > $out/reports/design_rules.rpt
+
+# further reports of a trial that reuses this session
+if {[info exists ::env(METAL_FIX_FINAL_REPORTS)]} {
+  source $::env(METAL_FIX_FINAL_REPORTS)
+}
