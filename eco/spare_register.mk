@@ -86,3 +86,87 @@ SPARE_REGISTER_TOOLS = RTL="$(SPARE_REGISTER_RTL)" SYNTH_DIR=$(SPARE_REGISTER_DI
 
 spare-register-synth: $(SPARE_REGISTER_DESIGN)
 	$(MAKE) --no-print-directory $(SPARE_REGISTER_DIR)/synth/$(TOP).v $(SPARE_REGISTER_TOOLS)
+
+# the ECO
+SPARE_REGISTER_BASE_DIR ?= $(RESULTS)
+SPARE_REGISTER_ECO_DIR ?= $(CURDIR)/build/spare_register_eco
+SPARE_REGISTER_THREADS := 3
+
+.PHONY: spare-register-eco spare-register-checks
+spare-register-eco: $(SPARE_REGISTER_ECO_DIR)/6_final.def
+
+$(STAMPS)/spare-register-eco.sha256: STAMP_FILES = $(SPARE_REGISTER_BASE_DIR)/6_final.odb \
+  $(SPARE_REGISTER_BASE_DIR)/6_final.def constraints/func.sdc constraints/shift.sdc eco/spare_register_eco.tcl \
+  eco/spare_register_timing.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.py eco/metal_fix_final.tcl eco/extract.tcl
+$(STAMPS)/spare-register-eco.sha256: STAMP_TEXT = $(SPARE_REGISTER_ECO_DIR) $(TOOL_VERSIONS)
+
+# the rewiring on the database, then the metal-fix revision's routing of the changed nets
+# with every other net held, its splice and its last session, which also times the register
+$(SPARE_REGISTER_ECO_DIR)/6_final.def: $(STAMPS)/spare-register-eco.sha256 $(FLOW_MEMORY_LIBS)
+	@rm -rf $(SPARE_REGISTER_ECO_DIR)/6_final.* $(SPARE_REGISTER_ECO_DIR)/reports
+	@mkdir -p $(SPARE_REGISTER_ECO_DIR)
+	cp $(SPARE_REGISTER_BASE_DIR)/6_final.odb $(SPARE_REGISTER_ECO_DIR)/base.odb
+	@start=$$(date +%s); \
+	export METAL_FIX_ECO_DIR=$(SPARE_REGISTER_ECO_DIR) METAL_FIX_THREADS=$(SPARE_REGISTER_THREADS) \
+	  METAL_FIX_LEFS="$(METAL_FIX_LEFS)"; \
+	METAL_FIX_BASE_ODB=$(SPARE_REGISTER_ECO_DIR)/base.odb \
+	  $(METAL_FIX_SESSION) eco/spare_register_eco.tcl > $(SPARE_REGISTER_ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(SPARE_REGISTER_ECO_DIR)/eco.log; exit 1; }; \
+	grep -E 'FLW-1(13[5-9]|14[0-5])' $(SPARE_REGISTER_ECO_DIR)/eco.log; \
+	METAL_FIX_BOTTOM_LAYER=Metal2 METAL_FIX_TOP_LAYER=Metal4 \
+	  $(METAL_FIX_SESSION) eco/metal_fix_route.tcl > $(SPARE_REGISTER_ECO_DIR)/route.log 2>&1 \
+	  || { tail -20 $(SPARE_REGISTER_ECO_DIR)/route.log; exit 1; }; \
+	grep -E 'FLW-102[35]|GRT-0018' $(SPARE_REGISTER_ECO_DIR)/route.log; \
+	$(PYTHON) eco/metal_fix_splice.py --patched $(SPARE_REGISTER_ECO_DIR)/patched.def \
+	  --routed $(SPARE_REGISTER_ECO_DIR)/routed.def --nets $(SPARE_REGISTER_ECO_DIR)/changed_nets.txt \
+	  --output $(SPARE_REGISTER_ECO_DIR)/6_final.def.new || exit 1; \
+	mv $(SPARE_REGISTER_ECO_DIR)/6_final.def.new $(SPARE_REGISTER_ECO_DIR)/6_final.def; \
+	METAL_FIX_SLOW_LIBS="$(METAL_FIX_SLOW_LIBS)" METAL_FIX_FAST_LIBS="$(METAL_FIX_FAST_LIBS)" \
+	  METAL_FIX_EXTRACTOR=$(METAL_FIX_EXTRACTOR) METAL_FIX_EXTRACT_TCL=eco/extract.tcl \
+	  METAL_FIX_SDC_DIR=constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  METAL_FIX_PATCH_NETS="$$(cat $(SPARE_REGISTER_ECO_DIR)/patch_nets.txt)" \
+	  METAL_FIX_FINAL_REPORTS=eco/spare_register_timing.tcl \
+	  $(METAL_FIX_SESSION) eco/metal_fix_final.tcl > $(SPARE_REGISTER_ECO_DIR)/final.log 2>&1 \
+	  || { rm -f $(SPARE_REGISTER_ECO_DIR)/6_final.def; tail -20 $(SPARE_REGISTER_ECO_DIR)/final.log; exit 1; }; \
+	echo "spare-register-eco: $$(( $$(date +%s) - start )) s, logs in $(SPARE_REGISTER_ECO_DIR)"
+	@rm -f $(SPARE_REGISTER_ECO_DIR)/base.odb $(SPARE_REGISTER_ECO_DIR)/routed.def
+	@cat $(SPARE_REGISTER_ECO_DIR)/metal_fix_timing.txt $(SPARE_REGISTER_ECO_DIR)/spare_register_timing.txt
+	@echo "misses:"; cat $(SPARE_REGISTER_ECO_DIR)/metal_fix_misses.txt
+
+$(SPARE_REGISTER_ECO_DIR)/6_final.odb $(SPARE_REGISTER_ECO_DIR)/6_final.v: $(SPARE_REGISTER_ECO_DIR)/6_final.def
+	@test -f $@
+
+# the metal-fix revision's checks of cells, connections, wiring and masks against the start,
+# then the misses of the last session
+spare-register-checks: $(SPARE_REGISTER_ECO_DIR)/6_final.def
+	$(PYTHON) eco/check_metal_fix.py --start $(SPARE_REGISTER_BASE_DIR)/6_final.def \
+	  --revision $(SPARE_REGISTER_ECO_DIR)/6_final.def $(addprefix --lef ,$(METAL_FIX_LEFS)) \
+	  --report $(SPARE_REGISTER_ECO_DIR)/check_metal_fix.txt
+	@test -f $(SPARE_REGISTER_ECO_DIR)/metal_fix_misses.txt || { echo "spare-register-checks: no record of misses"; exit 1; }
+	@if [ -s $(SPARE_REGISTER_ECO_DIR)/metal_fix_misses.txt ]; then \
+	  echo "spare-register-checks: misses"; cat $(SPARE_REGISTER_ECO_DIR)/metal_fix_misses.txt; exit 1; fi
+	@echo "spare-register-checks: no misses in timing, transition, load, router or antennas"
+
+# scan shift through the trial's routed netlist, whose spare flip-flop keeps its place in its chain
+.PHONY: spare-register-scan-flush
+spare-register-scan-flush: $(SPARE_REGISTER_ECO_DIR)/6_final.v
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(SPARE_REGISTER_ECO_DIR)/6_final.v \
+	  SCAN_DIR=$(SPARE_REGISTER_DIR)/scan_flush
+
+# the whole trial; every step runs after a failure too, and the proof of the routed netlist
+# against the patched RTL is spare-register-equivalence (tools/tools.mk)
+SPARE_REGISTER_STEPS := spare-register-source spare-register-bench spare-register-bench-base spare-register-xcheck \
+  spare-register-synth spare-register-eco spare-register-checks spare-register-equivalence spare-register-scan-flush
+
+.PHONY: spare-register-trial
+spare-register-trial:
+	@trial_start=$$(date +%s); passed=0; failures=""; \
+	for step in $(SPARE_REGISTER_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "spare-register-trial: $$passed of $(words $(SPARE_REGISTER_STEPS)) steps passed in $$(( $$(date +%s) - trial_start )) s"; \
+	[ -z "$$failures" ]
