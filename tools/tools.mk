@@ -192,3 +192,9 @@ equivalence-eco: eco
 metal-fix-equivalence: metal-fix-synth
 	$(MAKE) --no-print-directory eqcheck $(METAL_FIX_TOOLS) EQCHECK_DIR=$(realpath build)/metal_fix/eqcheck \
 	  NETLIST=$(METAL_FIX_NETLIST)
+
+# the spare-register trial's routed netlist against its patched RTL (eco/spare_register.mk)
+.PHONY: spare-register-equivalence
+spare-register-equivalence: spare-register-synth spare-register-eco
+	$(MAKE) --no-print-directory eqcheck $(SPARE_REGISTER_TOOLS) EQCHECK_DIR=$(realpath build)/spare_register/eqcheck \
+	  NETLIST=$(SPARE_REGISTER_ECO_DIR)/6_final.v
