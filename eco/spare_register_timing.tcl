@@ -70,19 +70,20 @@ proc register_rows {title scene side options key} {
       lassign [dict get $path edges] launch_edge capture_edge
       set launch [expr {$launch - $launch_edge}]
       set capture [expr {$capture - $capture_edge}]
-      lappend rows [format "  %-56s launch %.4f capture %.4f skew %+.4f pessimism %+.4f net %+.4f slack %+.4f" \
+      lappend rows [list [dict get $path slack] [format \
+        "  %-56s launch %.4f capture %.4f skew %+.4f pessimism %+.4f net %+.4f slack %+.4f" \
         $other $launch $capture [expr {$capture - $launch}] $pessimism [expr {$capture - $launch + $pessimism}] \
-        [dict get $path slack]]
+        [dict get $path slack]]]
     } else {
-      lappend rows [format "  %-56s clock latency not counted (a crossing's bound) slack %+.4f" $other \
-        [dict get $path slack]]
+      lappend rows [list [dict get $path slack] [format \
+        "  %-56s clock latency not counted (a crossing's bound) slack %+.4f" $other [dict get $path slack]]]
     }
   }
   if {[llength $rows] == 0} {
     utl::error FLW 1153 "no $title paths in scene $scene"
   }
   puts $::report "$title, $scene, [llength $rows] registers, worst first:"
-  puts $::report [join $rows "\n"]
+  puts $::report [join [lmap row [lsort -real -index 0 $rows] {lindex $row 1}] "\n"]
 }
 
 # the registers that it reads and feeds
