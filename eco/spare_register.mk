@@ -95,14 +95,18 @@ SPARE_REGISTER_THREADS := 3
 .PHONY: spare-register-eco spare-register-checks
 spare-register-eco: $(SPARE_REGISTER_ECO_DIR)/6_final.def
 
-$(STAMPS)/spare-register-eco.sha256: STAMP_FILES = $(SPARE_REGISTER_BASE_DIR)/6_final.odb \
+# the stamp stays in the base's stamp folder, so that the proof's sub-make, which has the
+# patched RTL's own STAMPS, finds it and does not redo the ECO
+SPARE_REGISTER_STAMP := build/stamps/spare-register-eco.sha256
+
+$(SPARE_REGISTER_STAMP): STAMP_FILES = $(SPARE_REGISTER_BASE_DIR)/6_final.odb \
   $(SPARE_REGISTER_BASE_DIR)/6_final.def constraints/func.sdc constraints/shift.sdc eco/spare_register_eco.tcl \
   eco/spare_register_timing.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.py eco/metal_fix_final.tcl eco/extract.tcl
-$(STAMPS)/spare-register-eco.sha256: STAMP_TEXT = $(SPARE_REGISTER_ECO_DIR) $(TOOL_VERSIONS)
+$(SPARE_REGISTER_STAMP): STAMP_TEXT = $(SPARE_REGISTER_ECO_DIR) $(TOOL_VERSIONS)
 
 # the rewiring on the database, then the metal-fix revision's routing of the changed nets
 # with every other net held, its splice and its last session, which also times the register
-$(SPARE_REGISTER_ECO_DIR)/6_final.def: $(STAMPS)/spare-register-eco.sha256 $(FLOW_MEMORY_LIBS)
+$(SPARE_REGISTER_ECO_DIR)/6_final.def: $(SPARE_REGISTER_STAMP) $(FLOW_MEMORY_LIBS)
 	@rm -rf $(SPARE_REGISTER_ECO_DIR)/6_final.* $(SPARE_REGISTER_ECO_DIR)/reports
 	@mkdir -p $(SPARE_REGISTER_ECO_DIR)
 	cp $(SPARE_REGISTER_BASE_DIR)/6_final.odb $(SPARE_REGISTER_ECO_DIR)/base.odb
@@ -170,3 +174,23 @@ spare-register-trial:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "spare-register-trial: $$passed of $(words $(SPARE_REGISTER_STEPS)) steps passed in $$(( $$(date +%s) - trial_start )) s"; \
 	[ -z "$$failures" ]
+
+# sign-off's timing and frozen checks on the trial, from a copy of the metal-fix revision's
+# configuration that names the trial's sources and layout; the trial has no configuration of
+# its own, since no revision comes of it
+SPARE_REGISTER_SIGNOFF := $(SPARE_REGISTER_DIR)/signoff.toml
+SPARE_REGISTER_SIGNOFF_CHECKS ?= frozen,corners,parasitics,slack,clocks,electrical
+
+$(SPARE_REGISTER_SIGNOFF): signoff/$(TOP)_metal_fix.toml
+	@mkdir -p $(@D)
+	sed -e '1a name = "$(TOP)_spare_register"' -e 's|build/metal_fix/design.json|$(SPARE_REGISTER_DESIGN)|' \
+	  -e 's|build/metal_fix/synth/|$(SPARE_REGISTER_DIR)/synth/|' -e 's|^metal_fix = .*|metal_fix = "$(patsubst $(CURDIR)/%,%,$(SPARE_REGISTER_ECO_DIR))"|' \
+	  $< > $@.tmp
+	@grep -q '^name = "$(TOP)_spare_register"' $@.tmp && grep -q 'spare_register_eco' $@.tmp && \
+	  ! grep -q 'build/metal_fix[/"]' $@.tmp || { echo "$@: the metal-fix configuration has changed"; exit 1; }
+	@mv $@.tmp $@
+
+.PHONY: spare-register-signoff
+spare-register-signoff: $(SPARE_REGISTER_SIGNOFF) $(SPARE_REGISTER_DESIGN) $(SPARE_REGISTER_ECO_DIR)/6_final.def
+	signoff run $(SPARE_REGISTER_SIGNOFF) --only $(SPARE_REGISTER_SIGNOFF_CHECKS) -j 3 \
+	  --out build/signoff/$(TOP)_spare_register
