@@ -552,6 +552,19 @@ models, so every slack here is an estimate.
      - 0 and 0
      - `release-02 <release-02.rst>`__
 
+   * - spare-register-01, trial on base 1.1
+     - the metal-only spare-register trial on spares-01e, no revision; partial sign-off commutation_engine_spare_register
+     - +0.740 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - not run (17 nets routed alone)
+     - 0
+     - 1.993
+     - 120,020
+     - as spares-01e
+     - not measured
+     - `spare-register-01 <spare-register-01.rst>`__
+
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
 run reproduced (eea039fe...). A first make release, on commit fb5c30c, signed
