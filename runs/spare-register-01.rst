@@ -212,9 +212,9 @@ The equivalence checker proved the trial's routed netlist equal to the
 patched RTL (``make spare-register-equivalence``: EQUIVALENT in 71 s, with
 registers free and ``scan_en`` at 0). On a copy of that netlist with the
 flip-flop's RESET_B left on its tie, the proof did not pass: after 960 s the
-checker ended INCONCLUSIVE (exit 2), with a register of the RTL left without a
-partner and the advice to name the reset, so the target fails. It gave no
-counterexample.
+checker stopped without a proof (exit 2), found no partner for one register
+of the RTL and asked for the reset to be named, so the target fails. It gave
+no counterexample.
 
 The scan flush passed on the trial's routed netlist (``make
 spare-register-scan-flush``): 17 chains of 865 or 866 flip-flops and one of
