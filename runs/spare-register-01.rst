@@ -271,10 +271,10 @@ proof, whose sub-make has its own STAMPS, as the metal-fix revision once did
 (commit f5ced18). The trial's stamp now stays in the base's stamp folder.
 ``make spare-register-trial`` then passed its 9 steps in 250 s (the first run
 took 351 s) on 3 threads, and ``make spare-register-signoff`` adds about 10
-minutes. Neither is part of CI. Synthesis and the equivalence checker now take
-their thread counts from ``SYNTH_THREADS`` and ``EQCHECK_THREADS`` (tools/),
-whose defaults are the counts that they had. The base's synthesis on 3
-threads gave release 1.1's netlist byte for byte.
+minutes. Neither is part of CI. Synthesis and the equivalence checker now take their
+thread counts from make variables in tools/, whose defaults are the counts
+that they had. The base's synthesis on 3 threads gave release 1.1's netlist
+byte for byte.
 
 Not run
 -------
