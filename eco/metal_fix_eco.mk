@@ -13,18 +13,22 @@ METAL_FIX_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(f
 METAL_FIX_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(FLOW_MEMORY_LIBS))
 # parasitics come from OpenROAD's extractor, as the sign-off's do
 METAL_FIX_EXTRACTOR ?= openroad
+# the constraints that the last session times with, and the reach in microns beyond which
+# a far group of the OR is joined in its own island and carried by its buffer (none: no limit)
+METAL_FIX_SDC_DIR ?= constraints
+METAL_FIX_REACH ?=
 
 .PHONY: metal-fix-eco metal-fix-checks metal-fix-checks-test
 metal-fix-eco: $(METAL_FIX_ECO_DIR)/6_final.gds
 
 # the stamp stays in the base's stamp folder, so that a sub-make with its own STAMPS (the
 # patched RTL's synthesis and proof) finds it and does not redo the ECO
-METAL_FIX_STAMP := build/stamps/metal-fix-eco.sha256
+METAL_FIX_STAMP ?= build/stamps/metal-fix-eco.sha256
 
 $(METAL_FIX_STAMP): STAMP_FILES = $(METAL_FIX_BASE_DIR)/6_final.odb $(METAL_FIX_BASE_DIR)/6_final.def \
-  constraints/func.sdc constraints/shift.sdc eco/metal_fix_eco.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.py \
+  $(METAL_FIX_SDC_DIR)/func.sdc $(METAL_FIX_SDC_DIR)/shift.sdc eco/metal_fix_eco.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.py \
   eco/metal_fix_final.tcl eco/extract.tcl
-$(METAL_FIX_STAMP): STAMP_TEXT = $(METAL_FIX_ECO_DIR) $(TOOL_VERSIONS)
+$(METAL_FIX_STAMP): STAMP_TEXT = $(METAL_FIX_ECO_DIR) $(METAL_FIX_REACH) $(TOOL_VERSIONS)
 
 # the rewiring on the database, the changed nets routed in a session of their own with
 # every other net held, their wiring taken into the patched DEF, then the views and timing
@@ -33,11 +37,12 @@ $(METAL_FIX_ECO_DIR)/6_final.def: $(METAL_FIX_STAMP) $(FLOW_MEMORY_LIBS)
 	@mkdir -p $(METAL_FIX_ECO_DIR)
 	cp $(METAL_FIX_BASE_DIR)/6_final.odb $(METAL_FIX_ECO_DIR)/base.odb
 	@start=$$(date +%s); \
-	export METAL_FIX_ECO_DIR=$(METAL_FIX_ECO_DIR) METAL_FIX_THREADS=$(METAL_FIX_THREADS) METAL_FIX_LEFS="$(METAL_FIX_LEFS)"; \
+	export METAL_FIX_ECO_DIR=$(METAL_FIX_ECO_DIR) METAL_FIX_THREADS=$(METAL_FIX_THREADS) METAL_FIX_LEFS="$(METAL_FIX_LEFS)" \
+	  METAL_FIX_REACH=$(METAL_FIX_REACH); \
 	METAL_FIX_BASE_ODB=$(METAL_FIX_ECO_DIR)/base.odb \
 	  $(METAL_FIX_SESSION) eco/metal_fix_eco.tcl > $(METAL_FIX_ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(METAL_FIX_ECO_DIR)/eco.log; exit 1; }; \
-	grep -E 'FLW-10(3[5-9]|4[0-4])' $(METAL_FIX_ECO_DIR)/eco.log; \
+	grep -E 'FLW-10(3[5-9]|4[0-9])' $(METAL_FIX_ECO_DIR)/eco.log; \
 	METAL_FIX_BOTTOM_LAYER=Metal2 METAL_FIX_TOP_LAYER=Metal4 \
 	  $(METAL_FIX_SESSION) eco/metal_fix_route.tcl > $(METAL_FIX_ECO_DIR)/route.log 2>&1 \
 	  || { tail -20 $(METAL_FIX_ECO_DIR)/route.log; exit 1; }; \
@@ -48,7 +53,7 @@ $(METAL_FIX_ECO_DIR)/6_final.def: $(METAL_FIX_STAMP) $(FLOW_MEMORY_LIBS)
 	mv $(METAL_FIX_ECO_DIR)/6_final.def.new $(METAL_FIX_ECO_DIR)/6_final.def; \
 	METAL_FIX_SLOW_LIBS="$(METAL_FIX_SLOW_LIBS)" METAL_FIX_FAST_LIBS="$(METAL_FIX_FAST_LIBS)" \
 	  METAL_FIX_EXTRACTOR=$(METAL_FIX_EXTRACTOR) METAL_FIX_EXTRACT_TCL=eco/extract.tcl \
-	  METAL_FIX_SDC_DIR=constraints PLATFORM_DIR=$(PLATFORM_DIR) \
+	  METAL_FIX_SDC_DIR=$(METAL_FIX_SDC_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(METAL_FIX_SESSION) eco/metal_fix_final.tcl > $(METAL_FIX_ECO_DIR)/final.log 2>&1 \
 	  || { rm -f $(METAL_FIX_ECO_DIR)/6_final.def; tail -20 $(METAL_FIX_ECO_DIR)/final.log; exit 1; }; \
 	echo "metal-fix-eco: $$(( $$(date +%s) - start )) s, logs in $(METAL_FIX_ECO_DIR)"

@@ -181,7 +181,71 @@ foreach entry [lsort -real -decreasing -index 0 [lrange [lsort -real -index 0 $n
   dict set preset refused_low_$group $inst
   incr group
 }
-lappend gates refused_seen sg13g2_nand4_1 {A refused_low_0 B refused_low_1 C refused_low_2 D refused_low_3}
+
+# reach limit
+# with METAL_FIX_REACH (um) set, a group gate farther than that from the one nearest the
+# bits does not drive the long net to the OR itself: the groups of its island are joined
+# there by a nand2, the island's buffer carries the join to the OR's island, and an
+# inverter there gives it the sense of a group; a stacked gate of strength 1 reaches
+# about 130 um within 0.8 ns at the slow corner (Design review, row M6)
+if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
+  lappend gates refused_seen sg13g2_nand4_1 {A refused_low_0 B refused_low_1 C refused_low_2 D refused_low_3}
+} else {
+  set reach [expr {$::env(METAL_FIX_REACH) * $dbu}]
+  set root [lindex [lsort -real -index 0 $nearest] 0 1]
+  lassign [$root getLocation] root_x root_y
+  set inputs {}
+  set islands {}
+  dict for {gate inst} $preset {
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $root_x) + abs($iy - $root_y) <= $reach} {
+      lappend inputs $gate
+    } elseif {[regexp {^(spare_.*)_[a-z0-9]+_[0-9]+$} [$inst getName] -> island]} {
+      dict lappend islands $island $gate
+    } else {
+      utl::error FLW 1045 "spare [$inst getName] is not named by its island"
+    }
+  }
+
+  # inverters beside the OR, nearest first
+  set inverters {}
+  if {[dict exists $free sg13g2_inv_1]} {
+    set inverters [lmap entry [lsort -real -index 0 [lmap inst [dict get $free sg13g2_inv_1] {
+      lassign [$inst getLocation] ix iy
+      list [expr {abs($ix - $root_x) + abs($iy - $root_y)}] $inst
+    }]] {lindex $entry 1}]
+  }
+  set far 0
+  dict for {island members} $islands {
+    if {[llength $members] == 1} {
+      lappend gates refused_far_repeated_$far sg13g2_buf_2 [list A [lindex $members 0]]
+      lappend inputs refused_far_repeated_$far
+    } elseif {[llength $members] == 2} {
+      if {[llength $inverters] == 0} {
+        utl::error FLW 1046 "no free sg13g2_inv_1 left beside [$root getName]"
+      }
+      lappend gates refused_far_$far sg13g2_nand2_1 [list A [lindex $members 0] B [lindex $members 1]]
+      lappend gates refused_far_repeated_$far sg13g2_buf_2 [list A refused_far_$far]
+      lappend gates refused_far_low_$far sg13g2_inv_1 [list A refused_far_repeated_$far]
+      dict set preset refused_far_low_$far [lindex $inverters 0]
+      set inverters [lrange $inverters 1 end]
+      lappend inputs refused_far_low_$far
+    } else {
+      utl::error FLW 1047 "[llength $members] groups of REFUSED in $island, at most 2 are joined there"
+    }
+    utl::info FLW 1048 "$island lies beyond the reach of [$root getName], so [join $members {, }] are joined there"
+    incr far
+  }
+  if {[llength $inputs] < 2 || [llength $inputs] > 4} {
+    utl::error FLW 1049 "[llength $inputs] inputs to the OR of REFUSED, 2 to 4 are served"
+  }
+  lappend gates refused_seen sg13g2_nand[llength $inputs]_1 [concat {*}[lmap pin {A B C D} input $inputs {
+    if {$input eq ""} {
+      continue
+    }
+    list $pin $input
+  }]]
+}
 lappend gates status_refused_read_n sg13g2_nand4_1 [list A $start B $read_allowed C $status_address D refused_seen]
 lappend gates ack_rdata_4_next sg13g2_mux2_1 [list S status_refused_read_n A0 refused_seen A1 $data_old]
 
