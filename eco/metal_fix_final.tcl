@@ -159,24 +159,56 @@ foreach line [split $text "\n"] {
     lappend misses "$pin: load $load pF over $limit pF"
   }
 }
-set worst_patch_slew 0
-foreach net $patch {
+# every new or rerouted net against its own transition limit, with its routed length
+set source [open $out/changed_nets.txt]
+set changed [split [string trim [read $source]] "\n"]
+close $source
+set worst_new 0
+set worst_rerouted 0
+set table [open $out/metal_fix_nets.txt w]
+puts $table "net\tkind\tlength_um\ttransition_ns\tlimit_ns"
+foreach name $changed {
+  set db_net [$block findNet $name]
+  if {$db_net eq "NULL"} {
+    utl::error FLW 1059 "changed net $name is not in the revision"
+  }
+  set net [sta::db_net_to_sta $db_net]
   with_output_to_variable text {
     report_check_types -max_slew -scenes rules_slow -net $net -max_count 100 -digits 4
   }
   set rows 0
+  set worst 0
+  set worst_limit ""
+  set violated 0
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew]} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew slack state]} {
       incr rows
-      set worst_patch_slew [expr {max($worst_patch_slew, $slew)}]
+      set violated [expr {$violated || $state eq "VIOLATED"}]
+      if {$slew >= $worst} {
+        set worst $slew
+        set worst_limit $limit
+      }
     }
   }
   if {$rows == 0} {
-    utl::error FLW 1056 "no transition checks on [get_full_name $net]"
+    utl::error FLW 1056 "no transition checks on $name"
+  }
+  set kind [expr {[string match metal_fix_* $name] ? "new" : "rerouted"}]
+  if {$kind eq "new"} {
+    set worst_new [expr {max($worst_new, $worst)}]
+  } else {
+    set worst_rerouted [expr {max($worst_rerouted, $worst)}]
+  }
+  set wire [$db_net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+  puts $table [format "%s\t%s\t%.1f\t%.4f\t%s" $name $kind $length $worst $worst_limit]
+  if {$violated} {
+    lappend misses "$name: $kind net, transition $worst ns over $worst_limit ns"
   }
 }
-set line [format "%d pins over the transition limit, %d over the load limit, worst transition on the new nets %.3f ns" \
-  [llength $over] $loaded $worst_patch_slew]
+close $table
+set line [format "%d pins over the transition limit, %d over the load limit, worst transition on the new nets %.3f ns, on the rerouted nets %.3f ns" \
+  [llength $over] $loaded $worst_new $worst_rerouted]
 puts $summary $line
 utl::info FLW 1055 $line
 puts $summary "$antennas antenna violations"
