@@ -28,6 +28,7 @@ include eco/eco.mk
 include eco/metal_fix.mk
 include eco/metal_fix_eco.mk
 include eco/spare_register.mk
+include eco/extended_metal_fix.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
