@@ -408,7 +408,7 @@ Registers are 32 bits wide in the core domain. Counters are 16 bits, stop at
      - bit 0 walk running, bit 1 table load open, bits 3:2 frame 0 and
        frame 1 busy
    * - 0x08
-     - STATUS, metal-fix revision
+     - STATUS, metal-fix and extended-life metal-fix revisions
      - read
      - 0
      - as above, and bit 4 REFUSED_SEEN (see below)
@@ -435,15 +435,17 @@ Registers are 32 bits wide in the core domain. Counters are 16 bits, stop at
 
 Unused bits read as 0.
 
-In the metal-fix revision, STATUS bit 4, REFUSED_SEEN, reads 1 once a strobe
-has been refused and until REFUSED is next cleared, by a write or by the core
-reset, so that firmware can see a refusal by polling STATUS alone. It reads 1
-exactly when REFUSED is not 0: from the first rising edge of ``clk`` after the
-cycle in which a strobe is refused, which is the edge at which REFUSED counts
-it, until the edge that clears REFUSED. A write to REFUSED in the cycle of a
-refusal leaves REFUSED at 1, by the counters' rule, so REFUSED_SEEN stays 1.
-REFUSED stops at 65,535 and never wraps to 0, so REFUSED_SEEN does not drop
-while refusals go on. The base and extended-life revisions read bit 4 as 0.
+In the metal-fix and extended-life metal-fix revisions, STATUS bit 4,
+REFUSED_SEEN, reads 1 once a strobe has been refused and until REFUSED is next
+cleared, by a write or by the core reset, so that firmware can see a refusal
+by polling STATUS alone. It reads 1 exactly when REFUSED is not 0: from the
+first rising edge of ``clk`` after the cycle in which a strobe is refused,
+which is the edge at which REFUSED counts it, until the edge that clears
+REFUSED. A write to REFUSED in the cycle of a refusal leaves REFUSED at 1, by
+the counters' rule, so REFUSED_SEEN stays 1. REFUSED stops at 65,535 and never
+wraps to 0, so REFUSED_SEEN does not drop while refusals go on. Both revisions
+have the same bit from the same RTL change. The base and extended-life
+revisions read bit 4 as 0.
 
 A read returns the register's value in the cycle in which the core performs
 the access. A strobe that is sampled at the end of cycle c and refused is
