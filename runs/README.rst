@@ -564,6 +564,18 @@ models, so every slack here is an estimate.
      - as spares-01e
      - not measured
      - `spare-register-01 <spare-register-01.rst>`__
+   * - extended-metal-fix-01, extended-life metal-fix on extended-life 1.1
+     - the metal-only ECO on eco-02's layout, reach 130 um; partial sign-off emf-part
+     - +0.739 (sign-off)
+     - 0
+     - +0.056 (sign-off, 60 ps)
+     - not run (37 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - 0 and 0
+     - `extended-metal-fix-01 <extended-metal-fix-01.rst>`__
 
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
