@@ -96,28 +96,28 @@ middle of its inputs unless said otherwise:
      - why this spare
    * - metal_fix_refused_low_0
      - spare_register_bank_0_nor4_0
-     - four REFUSED bits (``counter[17]`` to ``counter[20]``)
+     - REFUSED bits 1 to 4 (``counter[17]`` to ``counter[20]``)
      - 170.3 um
-     - among the four free nor4 nearest to the bits; only two stand within
-       130 um of the counters
+     - among the four free nor4 nearest to the bits; the two nearest stand in
+       spare_register_bank_1, the next two in this island
    * - metal_fix_refused_low_1
      - spare_register_bank_0_nor4_1
-     - four REFUSED bits (``counter[16]``, ``counter[25]`` to ``counter[27]``)
+     - REFUSED bits 0, 9, 10, 11
      - 205.1 um
      - as above
    * - metal_fix_refused_low_2
      - spare_register_bank_1_nor4_0
-     - four REFUSED bits
+     - REFUSED bits 5, 8, 12, 15
      - 57.8 um
      - nearest free nor4 to the bits
    * - metal_fix_refused_low_3
      - spare_register_bank_1_nor4_1
-     - four REFUSED bits
+     - REFUSED bits 6, 7, 13, 14
      - 88.6 um
      - as above, and the nor4 that the reach is measured from
    * - metal_fix_refused_far_0
      - spare_register_bank_0_nand2_0
-     - the two nets above from spare_register_bank_0
+     - metal_fix_refused_low_0 and metal_fix_refused_low_1
      - 9.1 um
      - joins that island's two groups where they are, so that no nor4 drives
        the long net
@@ -153,7 +153,8 @@ Nets and transitions
 --------------------
 
 Routed length and worst transition of each new net, at the slow corner on the
-ECO's own extraction with the capacitance 12% above nominal (run emf-01b,
+ECO's own extraction with the capacitance 12% above nominal, as sign-off's slow
+corner takes it (run emf-01b,
 metal_fix_nets.txt), against the limit of 0.8 ns:
 
 .. list-table::
@@ -246,8 +247,10 @@ limit (eco/constraints.patch)::
     0 antenna violations
     0 router violations
 
-The whole layout's worst hold at the fast corner, +0.0557 ns, lies on no new
-or rerouted net. Through the change it is +0.3196 ns.
+The whole layout's worst hold at the fast corner, +0.0557 ns, is the path
+from the port ``mover_last`` to ``u_mover_port.beat_last``, as in the
+extended-life revision, and crosses no new or rerouted net. Through the
+change it is +0.3196 ns.
 
 The revision's own checks
 -------------------------
