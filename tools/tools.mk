@@ -193,6 +193,11 @@ metal-fix-equivalence: metal-fix-synth
 	$(MAKE) --no-print-directory eqcheck $(METAL_FIX_TOOLS) EQCHECK_DIR=$(realpath build)/metal_fix/eqcheck \
 	  NETLIST=$(METAL_FIX_NETLIST)
 
+# the extended-life metal-fix revision's routed netlist against the same patched RTL
+extended-metal-fix-equivalence-eco: extended-metal-fix-eco
+	$(MAKE) --no-print-directory metal-fix-equivalence NETLIST=$(EXT_METAL_FIX_ECO_DIR)/6_final.v \
+	  EQCHECK_NAME=extended_metal_fix
+
 # the spare-register trial's routed netlist against its patched RTL (eco/spare_register.mk)
 .PHONY: spare-register-equivalence
 spare-register-equivalence: spare-register-synth spare-register-eco
