@@ -29,11 +29,8 @@ extended-metal-fix-checks: extended-metal-fix-eco
 	$(PYTHON) eco/check_revision.py --start $(ECO_BASE_DIR)/6_final.def --revision $(EXT_METAL_FIX_ECO_DIR)/6_final.def \
 	  $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --check ,$(EXT_METAL_FIX_REVISION_CHECKS))
 
-# the routed netlist against the patched RTL, and through its scan chains
-extended-metal-fix-equivalence-eco: extended-metal-fix-eco
-	$(MAKE) --no-print-directory metal-fix-equivalence NETLIST=$(EXT_METAL_FIX_ECO_DIR)/6_final.v \
-	  EQCHECK_NAME=extended_metal_fix
-
+# the routed netlist through its scan chains; its proof against the patched RTL is
+# extended-metal-fix-equivalence-eco in tools/tools.mk
 extended-metal-fix-scan-flush: extended-metal-fix-eco
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(EXT_METAL_FIX_ECO_DIR)/6_final.v \
 	  SCAN_DIR=$(EXT_METAL_FIX_ECO_DIR)/scan_flush
