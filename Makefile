@@ -105,7 +105,8 @@ early-synth: $(SYNTH_NETLIST)
 CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test metal-fix-checks-test handoff-test xcheck synth place route final \
   check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco \
   metal-fix-source metal-fix-bench metal-fix-bench-base metal-fix-xcheck metal-fix-synth metal-fix-eco metal-fix-checks \
-  metal-fix-equivalence-eco metal-fix-scan-flush
+  metal-fix-equivalence-eco metal-fix-scan-flush extended-metal-fix-eco extended-metal-fix-checks \
+  extended-metal-fix-equivalence-eco extended-metal-fix-scan-flush
 
 # the metal-fix revision's routed netlist against the patched RTL, and through its scan chains
 .PHONY: metal-fix-equivalence-eco metal-fix-scan-flush
@@ -129,7 +130,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# full rebuild and sign-off of the three revisions; make release runs the same with the
+# full rebuild and sign-off of the four revisions; make release runs the same with the
 # release bars
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -137,7 +138,10 @@ BASE_STEPS := xcheck check-floorplan equivalence-flow mutant-proofs
 EXTENDED_STEPS := eco eco-checks-test eco-checks equivalence-eco
 METAL_FIX_STEPS := metal-fix-source metal-fix-bench metal-fix-bench-base metal-fix-xcheck metal-fix-synth \
   metal-fix-eco metal-fix-checks-test metal-fix-checks
-SIGNOFF_CONFIGS := $(CONFIG) signoff/$(TOP)_extended.toml signoff/$(TOP)_metal_fix.toml
+EXTENDED_METAL_FIX_STEPS := extended-metal-fix-eco extended-metal-fix-checks extended-metal-fix-equivalence-eco \
+  extended-metal-fix-scan-flush
+SIGNOFF_CONFIGS := $(CONFIG) signoff/$(TOP)_extended.toml signoff/$(TOP)_metal_fix.toml \
+  signoff/$(TOP)_extended_metal_fix.toml
 
 .PHONY: signoff release
 signoff: preflight
@@ -150,15 +154,32 @@ signoff: preflight
 	$(MAKE) --no-print-directory metal-fix-equivalence NETLIST=$(METAL_FIX_ECO_DIR)/6_final.v
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(METAL_FIX_ECO_DIR)/6_final.v
 	signoff run signoff/$(TOP)_metal_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory $(EXTENDED_METAL_FIX_STEPS)
+	signoff run signoff/$(TOP)_extended_metal_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# the kit's extra DRC rules, which a release run of a block of this size leaves out, on
+# each revision's GDS in a run of its own; each of its jobs holds up to 8 GB
+EXTRA_RULES_REVISIONS := $(TOP) $(TOP)_extended $(TOP)_metal_fix $(TOP)_extended_metal_fix
+EXTRA_RULES_JOBS ?= 3
+
+.PHONY: drc-extra-rules
+drc-extra-rules:
+	@failed=""; \
+	for revision in $(EXTRA_RULES_REVISIONS); do \
+	  signoff run signoff/extra_rules/$$revision.toml --only drc -j $(EXTRA_RULES_JOBS) \
+	    --out build/signoff/$$revision.extra_rules || failed="$$failed $$revision"; \
+	done; \
+	[ -z "$$failed" ] || { echo "drc-extra-rules: failed on$$failed"; exit 1; }
 
 # what a whole rebuild needs, looked for before it starts
 # a piece that is missing stops it here and not an hour in; the commands of the tools in use
 # come from tools/tools.mk
 PREFLIGHT_COMMANDS = signoff klayout openroad sta sha256sum cmp patch $(TOOL_COMMANDS)
-PREFLIGHT_TARGETS = synth final scan-flush $(BASE_STEPS) $(EXTENDED_STEPS) $(METAL_FIX_STEPS) metal-fix-equivalence
+PREFLIGHT_TARGETS = synth final scan-flush $(BASE_STEPS) $(EXTENDED_STEPS) $(METAL_FIX_STEPS) metal-fix-equivalence \
+  $(EXTENDED_METAL_FIX_STEPS)
 
 .PHONY: preflight
 preflight:

@@ -3,11 +3,12 @@ HANDOFF_LOG_DIR ?= $(HANDOFF_DIR)/logs
 HANDOFF_BASE_DIR ?= $(FLOW_RESULTS)
 HANDOFF_ECO_DIR ?= build/eco
 HANDOFF_METAL_FIX_DIR ?= build/metal_fix_eco
+HANDOFF_EXTENDED_METAL_FIX_DIR ?= build/extended_metal_fix_eco
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 HANDOFF_THREADS ?= 4
 STA ?= sta
 
-HANDOFF_REVISIONS := base extended_life metal_fix
+HANDOFF_REVISIONS := base extended_life metal_fix extended_life_metal_fix
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION = $(OPENROAD_EXE) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -25,6 +26,10 @@ handoff_database_metal_fix = $(HANDOFF_METAL_FIX_DIR)/6_final.odb
 handoff_def_metal_fix = $(HANDOFF_METAL_FIX_DIR)/6_final.def
 handoff_gds_metal_fix = $(HANDOFF_METAL_FIX_DIR)/6_final.gds
 handoff_constraints_metal_fix = constraints
+handoff_database_extended_life_metal_fix = $(HANDOFF_EXTENDED_METAL_FIX_DIR)/6_final.odb
+handoff_def_extended_life_metal_fix = $(HANDOFF_EXTENDED_METAL_FIX_DIR)/6_final.def
+handoff_gds_extended_life_metal_fix = $(HANDOFF_EXTENDED_METAL_FIX_DIR)/6_final.gds
+handoff_constraints_extended_life_metal_fix = $(HANDOFF_ECO_DIR)/constraints
 
 # kit views of each corner, the memories' from the flow's copies
 handoff_cells_slow := sg13g2_stdcell_slow_1p08V_125C
@@ -39,9 +44,11 @@ handoff_memories_fast := fast_1p32V_m55C
 handoff_signoff_base = $(HANDOFF_SIGNOFF_DIR)/$(TOP)
 handoff_signoff_extended_life = $(HANDOFF_SIGNOFF_DIR)/$(TOP)_extended
 handoff_signoff_metal_fix = $(HANDOFF_SIGNOFF_DIR)/$(TOP)_metal_fix
+handoff_signoff_extended_life_metal_fix = $(HANDOFF_SIGNOFF_DIR)/$(TOP)_extended_metal_fix
 handoff_config_base = signoff/$(TOP).toml
 handoff_config_extended_life = signoff/$(TOP)_extended.toml
 handoff_config_metal_fix = signoff/$(TOP)_metal_fix.toml
+handoff_config_extended_life_metal_fix = signoff/$(TOP)_extended_metal_fix.toml
 handoff_parasitics = $(handoff_signoff_$(1))/parasitics/$(patsubst sg13g2_stdcell_%,%,$(handoff_cells_$(2))).spef
 
 handoff_liberty = $(PLATFORM_DIR)/lib/$(handoff_cells_$(1)).lib \
@@ -148,8 +155,9 @@ endef
 # missing one stops the hand-off
 handoff_scripts_extended_life := eco/eco.tcl eco/extract.tcl
 handoff_scripts_metal_fix := $(sort eco/metal_fix_eco.tcl $(wildcard eco/metal_fix*.tcl eco/metal_fix*.py)) eco/extract.tcl
+handoff_scripts_extended_life_metal_fix := $(handoff_scripts_metal_fix)
 
-$(foreach revision,extended_life metal_fix,\
+$(foreach revision,extended_life metal_fix extended_life_metal_fix,\
   $(eval handoff_extras_$(revision) := $(addprefix $(HANDOFF_DIR)/$(revision)/eco/,$(notdir $(handoff_scripts_$(revision)))))\
   $(foreach script,$(handoff_scripts_$(revision)),\
     $(eval $(call handoff_copy,$(script),$(HANDOFF_DIR)/$(revision)/eco/$(notdir $(script))))))
