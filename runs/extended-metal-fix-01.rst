@@ -46,6 +46,10 @@ Runs
      - ``signoff run ... --only function,logic,layout,timing,project --record
        -j 4``, every check but drc and lvs
      - SIGNOFF PARTIAL, 28 checks passed, rows of runs/signoff.csv written
+   * - emf-decks
+     - ``signoff run ... --only decks -j 2``
+     - lvs passed 11 of 11 items; drc had not finished when this record was
+       written
    * - mf-repeat
      - ``make metal-fix-eco`` on base 1.1 after these changes
      - routed DEF d5c2fd76..., as release 1.1 built it
@@ -320,7 +324,9 @@ power had passed. Run emf-rec then ran every check but drc and lvs with
 (24 of 24), mutants, equiv, rtl (7 of 7, 1,888 of 48,430 compare points on
 random cycles), routing (0 opens, 0 shorts, 0 violations), ir and goals,
 and rebuilt, levels, faults and record had nothing to judge. It wrote the
-revision's 17 rows of runs/signoff.csv.
+revision's 17 rows of runs/signoff.csv. In run emf-decks lvs passed 11 of
+11 items in 25 minutes, with the kit's memories as black boxes, and drc was
+still running 37 minutes in.
 
    * - figure
      - extended-life 1.1 (record eco-02 and runs/signoff.csv)
@@ -372,7 +378,8 @@ mf-repeat 1 min 53 s. Sign-off: emf-part 5 min 47 s, emf-rec 38 min 42 s.
 Not run
 -------
 
-- Sign-off's drc and lvs checks have not yet run on this revision.
+- Sign-off's drc check has no result yet on this revision (run emf-decks),
+  so no whole sign-off run of the revision has finished.
 - The patched testbench outside sign-off and its refused_seen run on the
   base RTL were not run again, since the RTL and testbench patches are the
   metal-fix revision's (record metal-fix-01). Sign-off's bench and gatesim
