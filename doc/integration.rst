@@ -217,14 +217,16 @@ rules too.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions and places them
-under build/handoff, in base/, extended_life/ and metal_fix/. Every view is
+``make handoff`` builds the views of the four revisions and places them
+under build/handoff, in base/, extended_life/, metal_fix/ and
+extended_life_metal_fix/. Every view is
 made from the revision's routed database, and the parasitics are those that
 sign-off extracted from it, so ``make signoff`` (or ``make release``) comes
-first. ``make handoff-base``, ``handoff-extended_life`` and
-``handoff-metal_fix`` build one revision. The folders are make variables
-(HANDOFF_BASE_DIR, HANDOFF_ECO_DIR, HANDOFF_METAL_FIX_DIR,
-HANDOFF_SIGNOFF_DIR and HANDOFF_DIR), so the same recipe serves any copy of
+first. ``make handoff-base``, ``handoff-extended_life``,
+``handoff-metal_fix`` and ``handoff-extended_life_metal_fix`` build one
+revision. The folders are make variables (HANDOFF_BASE_DIR, HANDOFF_ECO_DIR,
+HANDOFF_METAL_FIX_DIR, HANDOFF_EXTENDED_METAL_FIX_DIR, HANDOFF_SIGNOFF_DIR and
+HANDOFF_DIR), so the same recipe serves any copy of
 the databases. The recipe takes the DEF that the revision's sign-off
 configuration names and that sign-off read, and stops if either differs.
 
@@ -304,7 +306,7 @@ cells, but not its check arcs. The exceptions between ``clk`` and ``ring_clk``
 lie inside the block and are left out of the views, which can only make them
 tighter.
 
-The outline, pins and obstructions of the two revisions' LEF views are the
+The outline, pins and obstructions of the revisions' LEF views are the
 same, so the chip's floorplan does not depend on the revision. Only the pins'
 antenna figures can differ, where the ECO has rerouted a port's net or added a
 cell on it. The timing views and the netlist differ, and the chip is timed with
@@ -327,8 +329,14 @@ The standard revision is the block as built by the flow. The extended-life
 revision is made from the standard revision's routed database by a timing ECO,
 for a hold uncertainty of 60 ps at both corners and a core-net transition limit
 of 0.8 ns. The ECO adds, resizes or moves a few cells. It changes neither the
-RTL, nor the macros, pins, grid or clock tree, and its netlist is proved
-equivalent to the frozen RTL. Both revisions are signed off against their own
-limits, and the results of each are in runs/. The extended-life folder also
-holds eco/eco.tcl, the script that made the revision, and its timing views and
-reports come from its own constraints.
+RTL, nor the macros, pins, grid or clock tree, whose wiring it holds as it is
+in the standard revision, and its netlist is proved equivalent to the frozen
+RTL. The metal-fix revisions add STATUS bit 4 (Interface, section Registers)
+by connecting spare cells, one on the standard revision and one on the
+extended-life revision, with only Metal1 to Metal4 and Via1 to Via3 changed
+against the revision that they start from. Their netlists are proved
+equivalent to the patched RTL. Each revision is signed off against its own
+limits, the extended-life metal-fix revision against the extended-life
+limits, and the results of each are in runs/. The folder of each ECO revision
+also holds the scripts that made it, and the timing views and reports of the
+two extended-life revisions come from the extended-life constraints.

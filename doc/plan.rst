@@ -873,22 +873,25 @@ pass.
 Revisions
 ---------
 
-Release 1.1 delivers three revisions of the block, each with a sign-off
+Release 1.2 delivers four revisions of the block, each with a sign-off
 configuration and hand-off views of its own:
 
 - the base revision, built by the flow from the frozen RTL, with the spare
   cells and the decoupling;
 - the extended-life revision, the timing ECO above on the base's routed
   database, under its own locked limits (hold uncertainty 0.06 ns, transition
-  0.8 ns);
+  0.8 ns), whose routing holds every clock net and the spares' own nets as
+  they are in the base;
 - the metal-fix revision, a metal-only ECO on a copy of the base's routed
   database that connects spare cells to add STATUS bit 4, REFUSED_SEEN
   (Interface, section Registers), under the base's limits, with Metal1 to
-  Metal4 and Via1 to Via3 the only masks that may change.
+  Metal4 and Via1 to Via3 the only masks that may change;
+- the extended-life metal-fix revision, the same metal-only change made on a
+  copy of the extended-life revision's routed database and held to that
+  revision's limits. No stacked gate of the change drives more than 130 um
+  (Design review, rows M6 and M16): groups of REFUSED beyond that reach are
+  joined in their own island and carried by its buffer.
 
-A part with both changes is planned for a later release and is not part of
-release 1.1. It would be the same metal-only change made as a second ECO on
-the extended-life revision's routed database, held to that revision's 0.8 ns
-and 60 ps, where a stacked gate of strength 1 drives at most about 130 um
-(Design review, section Metal-fix revision, rows M6 and M16), with a sign-off
-configuration of its own.
+The base and metal-fix revisions of release 1.2 are those of release 1.1, bit
+for bit. A change that needs a register was tried on a copy of the base with
+a spare flip-flop (Design review, row M9) and is not delivered.
