@@ -318,8 +318,16 @@ a chain is shifted and captured like any other, so none is left off a chain.
 In route-13 the register bank's counters, the held request address and
 ``ack_rdata[4]`` lie within about 270 x 120 um in the south-west region, so the
 change itself is short once islands stand beside it. The rows below are the
-faults and the unclear points. Nothing in the column "covered by" has been run
-yet.
+faults and the unclear points. When they were written, nothing in the column
+"covered by" had been run.
+
+Rows M17 to M21 come from a later review of two changes: the extended-life
+ECO, which now holds the clock nets and the islands' ties as special wiring
+while it routes, with the check that compares the clock wiring with the base,
+and the extended-life metal-fix revision. That review worked cases through
+the scripts and their checks, the extended-life revisions of release 1.1 and
+of the ECO with the nets held, and the extended-life metal-fix revision made
+on release 1.1's extended-life revision as a stand-in start.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +559,91 @@ yet.
        its own.
      - the Plan's list of revisions (section Revisions); the later part's ECO
        and sign-off, to be run
+   * - M17
+     - While the extended-life ECO routes, every clock net is special wiring,
+       which carries no non-default rule. 89 clock nets, the roots, trunks and
+       SRAM clock taps among them, were built with CTS_NDR_0, which asks
+       0.56 um of spacing on Metal2 and Metal4 and 0.44 um on Metal3 and
+       Metal5. The router then keeps only the layer's 0.21 um from them. In
+       the revision that the ECO now builds (routed DEF 16f9df42...), read
+       against the base's DEF, 38 new wire pieces of 21 signal nets run 0.215
+       to 0.22 um from 19 of those clock nets over about 2.3 mm, 533 um of it
+       beside ``memory_clock_tap_836911``. The base and release 1.1's
+       revision have none. The clock wiring itself is unchanged, so the
+       clock-wiring check passes, and sign-off's routing check reads only the
+       technology rules. The metal-fix routing holds every net in the same
+       way.
+     - medium
+     - While a net with a non-default rule is held, each of its wires outside
+       the tapers at its pins is also covered by a routing obstruction as
+       wide as the rule's spacing requires, and the obstructions are removed
+       with the special wiring. The revision checks gain a check that fails
+       when another net's wire lies nearer to such a wire than its rule
+       allows.
+     - that check on the extended-life revision, which must fail on the
+       present one and pass on the base and on release 1.1's revision, to be
+       run
+   * - M18
+     - A held clock wire takes the only free track beside a new buffer's pin.
+       The router may not move it, so it leaves a short or a spacing
+       violation, and the ECO lists the count among its misses, as it lists a
+       clock net whose wiring changed. ``make eco`` only prints the misses
+       and ``make eco-checks`` does not read them, so CI passes, and the
+       extended-life metal-fix revision is then built on that layout. Only
+       sign-off's routing check, which runs outside CI, would find the
+       violation.
+     - medium
+     - ``make eco-checks`` fails when the ECO's list of misses is missing or
+       not empty, as ``make metal-fix-checks`` does for the metal-fix ECO.
+     - ``make eco-checks`` on a copy of the ECO's results with one miss
+       listed, which must fail, to be run
+   * - M19
+     - The nets are held only after the incremental global route has ended
+       its session. That step reroutes the nets around its congestion and
+       takes off parts of their wires, 108 nets in the first round on base
+       1.1. A clock net among them would be held as the part that is left,
+       and the router would leave it open. One that lost all of its wire
+       would not be held at all and would be routed again. Either way the
+       ECO can only list the net as a miss at its end. In both runs on base
+       1.1 no clock net was among the 108.
+     - low
+     - The nets are held before the incremental global route ends its
+       session, so that it skips them and takes nothing off their wiring.
+     - ``make eco`` with the hold moved, which must leave 0 of 5,454 clock
+       nets changed and pass ``make eco-checks``, to be run
+   * - M20
+     - The ECO now also holds the islands' ties, but no check looks at their
+       wiring, since the spare check compares pins only. In release 1.1's
+       extended-life revision the router had rerouted the ties
+       ``spare_grid_010_low_0`` and ``spare_grid_065_low_1``, and the spare
+       check passed.
+     - low
+     - The spare check also compares the wiring of every net of spares alone
+       with the start, shape for shape, as the clock-wiring check does.
+     - a test case with one tie wire moved, and the check on release 1.1's
+       extended-life revision, which must fail on those two ties, to be run
+   * - M21
+     - A group's NOR4 is joined in its own island only when it stands more
+       than the reach of 130 um from the NOR4 nearest the bits. The net that
+       the reach should bound runs to the OR, whose spare is chosen later as
+       the free one nearest to the middle of its inputs, and the gates after
+       the OR have no reach at all. spare_register_bank_1 holds one NAND3.
+       If it is taken, the OR of three inputs goes to another island, and
+       the two near groups' NOR4 drive the whole way. Nets of 168 and 173 um
+       from such a NOR4 read 0.878 and 0.886 ns in run emf-01a. The kit's
+       slow NOR4 of strength 1 reaches 0.8 ns at about 0.028 pF, which leaves
+       about 25 fF of wire beside the OR's input. That is about 125 um at
+       the flow's 0.18 fF/um with the slow corner's 12%, or about 150 um at
+       the 0.165 fF/um of the nets of emf-01a, so 130 um in a straight line
+       leaves no room for a detour.
+     - low
+     - The OR's spare is chosen first. Every stacked gate of the patch whose
+       farthest load lies beyond the reach, the OR included, is carried by
+       its island's buffer, and the reach is about 110 um in a straight
+       line.
+     - a trial of the ECO on a copy of the extended-life revision with the
+       NAND3 of spare_register_bank_1 taken, which must end without a miss,
+       to be run
 
 Outcome of the rows. M1: base 1.1 carries the islands, and the metal fix is
 made on it (runs, record metal-fix-01). M2: reach is taken in a straight
@@ -586,7 +679,18 @@ seen high and failed at the fourth edge that sees ``rst_n`` high, where the
 RTL counts the strobe as that edge raises ``mover_ready``. As the row's fix
 says, the edge is taken from the RTL: Interface, section Registers, now
 names the fourth edge, and the run passes with 2 of the 9 edges counted. M15: INFO is unchanged, and Interface tells firmware that must run on
-every revision to read REFUSED. M16: the Plan, section Revisions, names the
-three revisions of release 1.1 and plans the part with both changes for a
-later release. M7, M9, M10, M11 (the fault simulation) and M16 (the later
-part) are open.
+every revision to read REFUSED. M16: the part with both changes is now the
+fourth revision, the extended-life metal-fix revision. It is made by the
+metal-fix ECO on a copy of the extended-life revision's routed database with a
+reach of 130 um, and has a sign-off configuration of its own with the
+extended-life limits, whose frozen check starts from the extended-life
+revision. On release 1.1's extended-life revision as a stand-in start, its
+worst new net reaches 0.265 ns and its worst rerouted net 0.508 ns against
+0.8 ns, hold with 60 ps of uncertainty is +0.056 ns at the fast corner, and
+every sign-off check but drc, which has no result yet, passes (runs, record
+extended-metal-fix-01). Run on that start, the revision checks' comparison of
+clock wiring with the base fails on the three clock nets that release 1.1's
+ECO moved, so these figures stand only until the revision is made again on the
+extended-life revision that holds the clock nets. The Plan, section Revisions,
+still names three revisions. M7, M9, M10, M11 (the fault simulation), M16 (the
+rebuilt revision and its drc) and M17 to M21 are open.
