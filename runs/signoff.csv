@@ -24,15 +24,15 @@ commutation_engine_extended,core_area_um2,8.87341e+06
 commutation_engine_extended,die_area_um2,9.0068e+06
 commutation_engine_extended,excepted_endpoints,2028
 commutation_engine_extended,exceptions,16
-commutation_engine_extended,hold_slack_ns,0.057192
+commutation_engine_extended,hold_slack_ns,0.052815
 commutation_engine_extended,latency_at_16_lanes_cycles,498.5
 commutation_engine_extended,max_delays_ns,98
 commutation_engine_extended,period_ns,8
-commutation_engine_extended,power_mw,139.999
-commutation_engine_extended,setup_slack_ns,0.739384
+commutation_engine_extended,power_mw,140.165
+commutation_engine_extended,setup_slack_ns,0.740836
 commutation_engine_extended,synth_cells,91250
 commutation_engine_extended,timed_endpoints,59457
-commutation_engine_extended,wire_length_um,9.56008e+06
+commutation_engine_extended,wire_length_um,9.5596e+06
 commutation_engine_extended_metal_fix,bench_lanes,8
 commutation_engine_extended_metal_fix,bench_latency_cycles,670
 commutation_engine_extended_metal_fix,bench_slots_per_cycle,1
@@ -41,15 +41,15 @@ commutation_engine_extended_metal_fix,core_area_um2,8.87341e+06
 commutation_engine_extended_metal_fix,die_area_um2,9.0068e+06
 commutation_engine_extended_metal_fix,excepted_endpoints,2028
 commutation_engine_extended_metal_fix,exceptions,16
-commutation_engine_extended_metal_fix,hold_slack_ns,0.056444
+commutation_engine_extended_metal_fix,hold_slack_ns,0.052815
 commutation_engine_extended_metal_fix,latency_at_16_lanes_cycles,498.5
 commutation_engine_extended_metal_fix,max_delays_ns,98
 commutation_engine_extended_metal_fix,period_ns,8
-commutation_engine_extended_metal_fix,power_mw,139.999
-commutation_engine_extended_metal_fix,setup_slack_ns,0.739384
+commutation_engine_extended_metal_fix,power_mw,140.166
+commutation_engine_extended_metal_fix,setup_slack_ns,0.740836
 commutation_engine_extended_metal_fix,synth_cells,91208
 commutation_engine_extended_metal_fix,timed_endpoints,59457
-commutation_engine_extended_metal_fix,wire_length_um,9.56219e+06
+commutation_engine_extended_metal_fix,wire_length_um,9.56171e+06
 commutation_engine_metal_fix,bench_lanes,8
 commutation_engine_metal_fix,bench_latency_cycles,670
 commutation_engine_metal_fix,bench_slots_per_cycle,1
