@@ -83,7 +83,12 @@ lanes-test:
 antenna-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_antenna_strict.py
 
-test: model-test lanes-test antenna-test
+# the GDS comparison, which leaves out the dates, on small libraries
+.PHONY: gds-compare-test
+gds-compare-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_gds_compare.py
+
+test: model-test lanes-test antenna-test gds-compare-test
 
 # constraints and taps on the placed design
 $(STAMPS)/early.sha256: STAMP_FILES = $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc \
