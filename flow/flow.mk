@@ -149,14 +149,16 @@ ANTENNA_DIR ?= build/antenna
 antenna_gds_base = $(FLOW_RESULTS)/6_final.gds
 antenna_gds_extended = build/eco/6_final.gds
 antenna_gds_metal-fix = build/metal_fix_eco/6_final.gds
+antenna_gds_extended-metal-fix = build/extended_metal_fix_eco/6_final.gds
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECK) flow/antenna_strict.py
 	@mkdir -p $(@D)
 	$(FLOW_PYTHON) flow/antenna_strict.py deck $< $@
 
-.PHONY: antenna-strict antenna-strict-base antenna-strict-extended antenna-strict-metal-fix
-antenna-strict: antenna-strict-base antenna-strict-extended antenna-strict-metal-fix
-antenna-strict-base antenna-strict-extended antenna-strict-metal-fix: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
+.PHONY: antenna-strict antenna-strict-base antenna-strict-extended antenna-strict-metal-fix \
+  antenna-strict-extended-metal-fix
+antenna-strict: antenna-strict-base antenna-strict-extended antenna-strict-metal-fix antenna-strict-extended-metal-fix
+antenna-strict-base antenna-strict-extended antenna-strict-metal-fix antenna-strict-extended-metal-fix: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
 	@test -f $(antenna_gds_$*) || { echo "antenna: no layout $(antenna_gds_$*)"; exit 1; }
 	@rm -f $(ANTENNA_DIR)/$*.lyrdb
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(antenna_gds_$*)) -rd topcell=$(TOP) \

@@ -33,7 +33,8 @@ Runs
    * - emf-01b
      - ``make extended-metal-fix-eco`` (reach 130 um), its checks, the
        equivalence proof and the scan flush
-     - no misses, all checks pass, EQUIVALENT, SCAN FLUSH PASS
+     - no misses, the checks of that commit pass (the clock-wiring
+       comparison came later), EQUIVALENT, SCAN FLUSH PASS
    * - emf-part
      - ``signoff run signoff/commutation_engine_extended_metal_fix.toml --only
        frozen,slack,electrical,antenna,parasitics -j 4``
@@ -53,6 +54,15 @@ Runs
    * - mf-repeat
      - ``make metal-fix-eco`` on base 1.1 after these changes
      - routed DEF d5c2fd76..., as release 1.1 built it
+   * - emf-02
+     - the ECO, its checks, the proof and the scan flush on the extended-life
+       revision of release 1.2 (record eco-03)
+     - no misses, all checks pass, the clock-wiring comparison included,
+       EQUIVALENT, SCAN FLUSH PASS
+   * - rec-emf
+     - ``signoff run ... --only function,logic,layout,timing,project --record
+       -j 5`` on emf-02
+     - SIGNOFF PARTIAL, 28 checks passed, rows of runs/signoff.csv renewed
 
 Cause
 -----
@@ -326,7 +336,10 @@ random cycles), routing (0 opens, 0 shorts, 0 violations), ir and goals,
 and rebuilt, levels, faults and record had nothing to judge. It wrote the
 revision's 17 rows of runs/signoff.csv. In run emf-decks lvs passed 11 of
 11 items in 25 minutes, with the kit's memories as black boxes, and drc was
-still running 37 minutes in.
+still running 37 minutes in when the run was stopped.
+
+.. list-table::
+   :header-rows: 1
 
    * - figure
      - extended-life 1.1 (record eco-02 and runs/signoff.csv)
@@ -367,6 +380,41 @@ d5c2fd76c14514baf061c409fc68dcb92b8dd662cce2c25c17dbdc165f0f9534, the
 release's. Its last session now also reports the worst rerouted net, 0.563 ns
 on ``_037559_``, against the base's 1.2 ns.
 
+On the extended-life revision of release 1.2
+--------------------------------------------
+
+Run emf-02 repeated ``make extended-metal-fix-eco extended-metal-fix-checks
+extended-metal-fix-equivalence-eco extended-metal-fix-scan-flush`` on the
+extended-life revision that holds the clock nets (record eco-03, routed DEF
+16f9df42...), with the make variables at their defaults. The script chose the
+same ten spares as in emf-01b, and the revision's routed DEF is b820ee14...,
+the same in the working build and in CI's. Its last session::
+
+    func_slow: setup 0.7394 hold 0.2436, through the patch setup 3.1379 hold 0.9229
+    func_fast: setup 3.2917 hold 0.0528, through the patch setup 6.1814 hold 0.3184
+    shift_slow: setup 26.6118 hold 0.2437, through the patch setup 35.1379 hold 0.9228
+    shift_fast: setup 28.4917 hold 0.0528, through the patch setup 38.1814 hold 0.3184
+    0 pins over the transition limit, 0 over the load limit, worst transition
+      on the new nets 0.265 ns, on the rerouted nets 0.507 ns
+    0 antenna violations
+    0 router violations
+
+The metal-fix checks passed against the extended-life DEF with the same
+counts as in emf-01b but for Metal2 (309 shapes gained) and Metal3 (325), and
+the extended-life ECO's checks passed against the base, the clock-wiring
+comparison included::
+
+    touched: pass, 136 of 120044 instances (0.11%): 109 added, 27 resized, 3 moved, 0 removed
+    clock_wiring: pass, 5454 clock nets, 154164 shapes and 24901 pins unchanged
+
+The equivalence checker proved the routed netlist equal to the patched RTL
+(EQUIVALENT, 73 s), and the scan flush passed, 17 chains with 0 wrong bits.
+The partial sign-off run rec-emf (every check but drc and lvs, with
+``--record``) passed its 28 checks and renewed the revision's rows of
+runs/signoff.csv: setup slack +0.741 ns at the slow corner, hold slack with
+60 ps +0.053 ns at the fast corner, 140.17 mW and 9.562 m of wire. The
+release run's verdict on the revision is in record release-03.
+
 Times
 -----
 
@@ -386,11 +434,9 @@ Not run
   checks ran the patched testbench on the RTL and on the netlists in
   emf-rec.
 - The strict antenna deck was not run on this revision's GDS.
-- The start is the extended-life revision of release 1.1. The run must be
-  repeated on the revision that ``make eco`` builds with the clock nets held,
-  with ``EXT_METAL_FIX_BASE_DIR`` left at its default.
-- The comparison of clock wiring with the base is not yet part of
-  eco/check_revision.py, so it did not run here; once it is, ``make
-  extended-metal-fix-checks`` runs it, as it runs every check there but the
-  spare check.
+- The runs above start from the extended-life revision of release 1.1. The
+  section below repeats them on the revision of release 1.2.
+- The comparison of clock wiring with the base was added to
+  eco/check_revision.py after runs emf-01a and emf-01b. On their start it
+  fails on the three clock nets that release 1.1's ECO moved (record eco-03).
 - No hand-off views were written for this revision.
