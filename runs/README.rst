@@ -576,6 +576,30 @@ models, so every slack here is an estimate.
      - 0
      - 0 and 0
      - `extended-metal-fix-01 <extended-metal-fix-01.rst>`__
+   * - eco-03, extended-life on base 1.1, clock nets held
+     - the timing ECO on spares-01e with the clock nets held; partial sign-off rec-ext2
+     - +0.741 (sign-off)
+     - 0
+     - +0.053 (sign-off, 60 ps)
+     - not run (incremental)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `eco-03 <eco-03.rst>`__
+   * - emf-02, extended-life metal-fix on eco-03
+     - the metal-only ECO on eco-03's layout, reach 130 um (run emf-02); partial sign-off rec-emf
+     - +0.741 (sign-off)
+     - 0
+     - +0.053 (sign-off, 60 ps)
+     - not run (37 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `extended-metal-fix-01 <extended-metal-fix-01.rst>`__
 
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
