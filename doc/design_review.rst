@@ -580,7 +580,11 @@ on release 1.1's extended-life revision as a stand-in start.
        with the special wiring. The revision checks gain a check that fails
        when another net's wire lies nearer to such a wire than its rule
        allows.
-     - that check on the extended-life revision, which must fail on the
+     - two attempts in the ECO (runs, record eco-03): blockages around the
+       wires left 1,242 shorts with the held nets' own wires, and the grown
+       shapes as the held nets' own special wires left 16 violations with
+       their vias and the supply straps; neither is in the revision; the
+       spacing check on the extended-life revision, which must fail on the
        present one and pass on the base and on release 1.1's revision, to be
        run
    * - M18
@@ -595,8 +599,8 @@ on release 1.1's extended-life revision as a stand-in start.
      - medium
      - ``make eco-checks`` fails when the ECO's list of misses is missing or
        not empty, as ``make metal-fix-checks`` does for the metal-fix ECO.
-     - ``make eco-checks`` on a copy of the ECO's results with one miss
-       listed, which must fail, to be run
+     - ``make eco-checks``, seen to fail on an ECO folder whose record
+       lists 1,242 router violations (runs, record eco-03)
    * - M19
      - The nets are held only after the incremental global route has ended
        its session. That step reroutes the nets around its congestion and
@@ -679,18 +683,30 @@ seen high and failed at the fourth edge that sees ``rst_n`` high, where the
 RTL counts the strobe as that edge raises ``mover_ready``. As the row's fix
 says, the edge is taken from the RTL: Interface, section Registers, now
 names the fourth edge, and the run passes with 2 of the 9 edges counted. M15: INFO is unchanged, and Interface tells firmware that must run on
-every revision to read REFUSED. M16: the part with both changes is now the
-fourth revision, the extended-life metal-fix revision. It is made by the
-metal-fix ECO on a copy of the extended-life revision's routed database with a
-reach of 130 um, and has a sign-off configuration of its own with the
-extended-life limits, whose frozen check starts from the extended-life
-revision. On release 1.1's extended-life revision as a stand-in start, its
-worst new net reaches 0.265 ns and its worst rerouted net 0.508 ns against
-0.8 ns, hold with 60 ps of uncertainty is +0.056 ns at the fast corner, and
-every sign-off check but drc, which has no result yet, passes (runs, record
-extended-metal-fix-01). Run on that start, the revision checks' comparison of
-clock wiring with the base fails on the three clock nets that release 1.1's
-ECO moved, so these figures stand only until the revision is made again on the
-extended-life revision that holds the clock nets. The Plan, section Revisions,
-still names three revisions. M7, M9, M10, M11 (the fault simulation), M16 (the
-rebuilt revision and its drc) and M17 to M21 are open.
+every revision to read REFUSED. M9: a trial ECO on a copy of base 1.1 (runs, record spare-register-01)
+made REFUSED_SEEN a register from the spare flip-flop
+spare_register_bank_1_sdfrbpq_1 and four gates of its island, with no MUX2
+or AOI21, since the next state is a refusal or the register held without a
+clear. Its reset comes from the core reset leaf net28540 (6 of 8 loads), and
+its ungated clock leaf is the one that the tree gave it. At the fast corner
+its clock lies within -0.013 to +0.044 ns of the registers that it reads and
+feeds, and hold is +0.212 ns or more with no hold cell; at the slow corner
+setup is +3.796 ns and recovery +4.728 ns. Sign-off's frozen, slack, clocks
+and electrical checks pass on it, the equivalence checker proved it equal to
+its patched RTL, and the scan flush kept the flip-flop in its chain. The trial
+is not delivered, and the base still keeps no spare load on its reset leaves
+(11 of the 20 near the register bank drive 8), so that part of the row's fix
+stays open. M16: the part with both changes is the fourth revision of release
+1.2, the extended-life metal-fix revision. The metal-fix ECO makes it on a
+copy of the extended-life revision's routed database with a reach of 130 um,
+and it has a sign-off configuration of its own with the extended-life limits,
+whose frozen check starts from the extended-life revision. On release 1.1's
+extended-life revision as a stand-in start the patch without a reach left two
+new nets at 0.878 and 0.886 ns (run emf-01a). Made again on the extended-life
+revision of release 1.2, whose routing holds the clock nets, its worst new net
+reaches 0.265 ns and its worst rerouted net 0.507 ns against 0.8 ns, hold
+with 60 ps of uncertainty is +0.053 ns at the fast corner, the clock-wiring
+comparison with the base passes, and the release run signs it off (runs,
+records extended-metal-fix-01 and release-03). M18: ``make eco-checks`` now
+fails on the ECO's misses. M7, M9 (the reset leaves), M10, M11 (the fault
+simulation), M17 and M19 to M21 are open.
