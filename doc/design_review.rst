@@ -708,5 +708,17 @@ reaches 0.265 ns and its worst rerouted net 0.507 ns against 0.8 ns, hold
 with 60 ps of uncertainty is +0.053 ns at the fast corner, the clock-wiring
 comparison with the base passes, and the release run signs it off (runs,
 records extended-metal-fix-01 and release-03). M18: ``make eco-checks`` now
-fails on the ECO's misses. M7, M9 (the reset leaves), M10, M11 (the fault
-simulation), M17 and M19 to M21 are open.
+fails on the ECO's misses. M20: eco/check_revision.py has a check
+``spare_wiring``, which ``make eco-checks`` runs, and which compares every
+net of spares alone with the start shape for shape. Run with ``make
+eco-checks`` in the working build on release 1.2's extended-life DEF
+(16f9df42..., the same as release-03's), it passes with 550 nets and 10,489
+shapes unchanged. On release 1.1's extended-life DEF (be53edfe...) it fails
+on the two ties of the row, ``spare_grid_010_low_0`` (14 shapes only in the
+start, 11 only in the revision) and ``spare_grid_065_low_1`` (1 and 3), while
+the spare check passes there. Its tests fail on a tie wire moved, a tie via
+added and a tie net missing. The extended-life metal-fix revision leaves it
+out against the base, as it leaves out the spare check, since it uses
+spares; its metal-fix wiring check against the extended-life revision fails
+on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10, M11
+(the fault simulation), M17, M19 and M21 are open.

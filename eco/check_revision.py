@@ -606,6 +606,32 @@ def check_clock_wiring(base, eco, options):
     return False, f"{len(faults)} of {len(clocks)} clock nets changed ({summary})", "unchanged", notes + shown
 
 
+# the nets of spares alone (the islands' ties), which the ECO holds while it routes, keep
+# every wire and via of the start; a net that spares share with the logic is left to the
+# spares check, since a repair may change it
+def check_spare_wiring(base, eco, options):
+    own = {net for net, members in base["spare_nets"].items()
+           if all(cell != "PIN" and options.spare.match(cell) for cell, _ in members)}
+    if not own:
+        return False, f"no net of spares alone (names {options.spare.pattern}) in the start", "unchanged"
+    present = own & set(eco["net_pins"])
+    faults = [(name, "missing in the revision") for name in sorted(own - present)]
+    before, after = read_nets(base, present), read_nets(eco, present)
+    for name in sorted(present):
+        change = net_change(before[name], after[name])
+        if change:
+            faults.append((name, change))
+    shapes = sum(shape_count(wires) for _, wires, _ in before.values())
+    if not faults and not shapes:
+        return False, f"{len(own)} nets of spares alone without a wire in the start", "unchanged"
+    if not faults:
+        return True, f"{len(own)} nets of spares alone, {shapes} shapes unchanged", "unchanged"
+    shown = [f"{name}: {change}" for name, change in faults[:20]]
+    if len(faults) > 20:
+        shown.append(f"and {len(faults) - 20} more")
+    return False, f"{len(faults)} of {len(own)} nets of spares alone changed", "unchanged", shown
+
+
 CHECKS = {
     "touched": check_touched,
     "hold_area": check_hold_area,
@@ -613,6 +639,7 @@ CHECKS = {
     "grid": check_grid,
     "spares": check_spares,
     "clock_wiring": check_clock_wiring,
+    "spare_wiring": check_spare_wiring,
 }
 
 

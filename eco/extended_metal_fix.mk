@@ -18,10 +18,12 @@ extended-metal-fix-eco: $(ECO_SDC) $(EXT_METAL_FIX_BASE_DIR)/6_final.odb $(EXT_M
 	$(MAKE) --no-print-directory metal-fix-eco $(EXT_METAL_FIX_SETTINGS)
 
 # the metal-fix checks against the extended-life revision, then the extended-life ECO's own
-# targets against the base for both changes together; the spare check is left out there,
-# since this revision uses spares by design
+# targets against the base for both changes together; the spare checks (pins and the ties'
+# wiring) are left out there, since this revision uses spares by design, and the metal-fix
+# wiring check fails on any net rerouted with its pins unchanged against the extended-life
+# revision
 EXT_METAL_FIX_REVISION_CHECKS = $(shell $(PYTHON) -B -c 'import sys; sys.path.insert(0, "eco"); import check_revision; \
-  print(" ".join(name for name in check_revision.CHECKS if name != "spares"))')
+  print(" ".join(name for name in check_revision.CHECKS if name not in ("spares", "spare_wiring")))')
 
 extended-metal-fix-checks: extended-metal-fix-eco
 	$(MAKE) --no-print-directory metal-fix-checks $(EXT_METAL_FIX_SETTINGS)

@@ -195,7 +195,8 @@ def test_a_small_revision_passes(tmp_path):
     assert ("clock_wiring: pass, 7 clock nets, 17 shapes and 17 pins unchanged (6 traced from clk and ring_clk "
             "through 4 cells to 5 sinks, 6 marked USE CLOCK, 7 in their union)") in output
     assert "traced only: 1 (gated_clock_n), marked only: 1 (test_clock)" in output
-    assert output.count(": pass") == 6
+    assert "spare_wiring: pass, 1 nets of spares alone, 2 shapes unchanged" in output
+    assert output.count(": pass") == 7
 
 
 def test_too_many_touched_cells_fail(tmp_path):
@@ -539,3 +540,53 @@ def test_a_start_without_a_clock_port_fails(tmp_path):
     status, output = run(tmp_path, tmp_path / "eco.def", "clock_wiring", options=["--clock-port", "scan_clk"])
     assert status == 1
     assert "clock_wiring: FAIL, no net on port scan_clk in the start" in output
+
+
+def spare_routes(old, new):
+    use, lines = SIGNAL_ROUTE
+    text = "\n".join(lines)
+    assert old in text
+    return {"spare_0_low": (use, text.replace(old, new).split("\n"))}
+
+
+def test_a_moved_tie_wire_fails(tmp_path):
+    write_def(tmp_path / "eco.def", good_revision(), routes=spare_routes("( * 3000 )", "( * 3480 )"))
+    status, output = run(tmp_path, tmp_path / "eco.def", "spare_wiring")
+    assert status == 1
+    assert "spare_wiring: FAIL, 1 of 1 nets of spares alone changed" in output
+    assert "  spare_0_low: 1 shapes only in the start, 1 only in the revision (of 2 and 2)" in output
+
+
+def test_an_added_tie_via_fails(tmp_path):
+    write_def(tmp_path / "eco.def", good_revision(),
+              routes=spare_routes("Via1_YX", "Via1_YX\nNEW Metal2 ( 1000 3000 ) Via2_YX"))
+    status, output = run(tmp_path, tmp_path / "eco.def", "spare_wiring")
+    assert status == 1
+    assert "spare_0_low: 0 shapes only in the start, 1 only in the revision (of 2 and 3)" in output
+
+
+def test_a_rerouted_net_shared_with_a_spare_leaves_the_tie_check_passing(tmp_path):
+    routes = {"n_1": ("SIGNAL", ["+ ROUTED Metal3 ( 1000 2000 ) ( * 3000 )"])}
+    write_def(tmp_path / "eco.def", good_revision(), routes=routes)
+    status, output = run(tmp_path, tmp_path / "eco.def", "spare_wiring")
+    assert status == 0, output
+    assert "spare_wiring: pass, 1 nets of spares alone, 2 shapes unchanged" in output
+
+
+def test_a_missing_tie_net_fails(tmp_path):
+    wiring = nets()
+    del wiring["spare_0_low"]
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "spare_wiring")
+    assert status == 1
+    assert "spare_0_low: missing in the revision" in output
+
+
+def test_a_start_without_tie_nets_fails(tmp_path):
+    wiring = nets()
+    del wiring["spare_0_low"]
+    write_def(tmp_path / "start.def", cells(200), wiring=wiring)
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "spare_wiring", start=tmp_path / "start.def")
+    assert status == 1
+    assert "spare_wiring: FAIL, no net of spares alone" in output
