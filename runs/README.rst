@@ -601,6 +601,55 @@ models, so every slack here is an estimate.
      - not measured
      - `extended-metal-fix-01 <extended-metal-fix-01.rst>`__
 
+   * - release-03, base
+     - make release on a clean clone of commit 346e1f3, flow to GDS: SIGNOFF PASS (release); routed DEF eea039fe..., release-02's
+     - +0.740 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - not run (same DEF as release-02)
+     - 0
+     - 1.993
+     - 120,020
+     - as release-02
+     - as release-02
+     - `release-03 <release-03.rst>`__
+   * - release-03, extended-life
+     - the same command, ECO with the clock nets held and release run of the revision: SIGNOFF PASS (release)
+     - +0.741 (sign-off)
+     - 0
+     - +0.053 (sign-off, 60 ps)
+     - not run (incremental)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `release-03 <release-03.rst>`__
+   * - release-03, metal-fix
+     - the same command, metal-only ECO and release run of the revision: SIGNOFF PASS (release); routed DEF d5c2fd76..., release-02's
+     - +0.740 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not run (32 nets routed alone)
+     - 0
+     - 1.993
+     - 120,020
+     - as the base
+     - as release-02
+     - `release-03 <release-03.rst>`__
+   * - release-03, extended-life metal-fix
+     - the same command, metal-only ECO on the extended-life layout and release run of the revision: SIGNOFF PASS (release)
+     - +0.741 (sign-off)
+     - 0
+     - +0.053 (sign-off, 60 ps)
+     - not run (37 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `release-03 <release-03.rst>`__
+
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
 run reproduced (eea039fe...). A first make release, on commit fb5c30c, signed

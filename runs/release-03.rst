@@ -26,7 +26,7 @@ Second attempt
 
 ``make release`` with ``SIGNOFF_JOBS=8`` passed the preflight and every
 step, and gave SIGNOFF PASS for all four revisions as one command, from 10:03
-to its end (log release4). The flow reproduced every routed DEF of the working build: base
+to 12:42 (9,541 s). The flow reproduced every routed DEF of the working build: base
 eea039fe..., extended-life 16f9df42..., metal-fix d5c2fd76... and
 extended-life metal-fix b820ee14.... The base and metal-fix revisions are
 release 1.1's bit for bit.
@@ -88,37 +88,37 @@ router or antennas.
      - +0.740 / +2.603 / +3.288
      - +0.741 / +2.612 / +3.293
      - +0.740 / +2.603 / +3.288
-     - see runs/signoff.csv
+     - +0.741 / +2.612 / +3.293
    * - hold slack, func, slow / typical / fast (ns)
      - +0.282 / +0.181 / +0.072 (40 ps)
      - +0.244 / +0.126 / +0.053 (60 ps)
      - +0.282 / +0.180 / +0.071 (40 ps)
-     - see runs/signoff.csv
+     - +0.244 / +0.126 / +0.053 (60 ps)
    * - setup slack, shift, slow (ns)
      - +26.595
      - +26.609
      - +26.595
-     - see runs/signoff.csv
+     - +26.609
    * - worst transition, slow corner (ns)
      - 1.111 (limit 1.2)
      - 0.738 (limit 0.8)
      - 1.111 (limit 1.2)
-     - see runs/signoff.csv
+     - 0.738 (limit 0.8)
    * - port skew of clk, slow corner (ns)
      - 0.257
      - 0.264
      - 0.257
-     - see runs/signoff.csv
+     - 0.264
    * - power with the workload, static IR drop on the worst rail
      - 139.9 mW, 4.20 mV
      - 140.2 mW, 4.19 mV
      - 139.9 mW, 4.20 mV
-     - see runs/signoff.csv
+     - 140.2 mW, 4.19 mV
    * - wire length
      - 9.563 m
      - 9.560 m
      - 9.565 m
-     - see runs/signoff.csv
+     - 9.562 m
 
 Extra DRC rules and the strict antenna deck
 -------------------------------------------
