@@ -166,7 +166,31 @@ base and metal-fix layouts are release 1.1's, on which it found none
 Hand-off
 --------
 
-make handoff was not run on this release.
+``make handoff`` ran afterwards in the same clone and build, in 418 s. It
+built the views of all four revisions from the DEFs that the release runs
+read: 29 files for the base, 31 for the extended-life revision and 34 for
+each metal-fix revision, each manifest checked. Each corner's timing model
+and check ran in a session of its own. The views' own timing reports agree
+with the release runs within 2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - func mode
+     - hand-off, setup slow / hold fast (ns)
+     - release-03 (ns)
+   * - base
+     - +0.739 / +0.071
+     - +0.740 / +0.072
+   * - extended-life
+     - +0.739 / +0.053
+     - +0.741 / +0.053
+   * - metal-fix
+     - +0.739 / +0.070
+     - +0.740 / +0.071
+   * - extended-life metal-fix
+     - +0.739 / +0.053
+     - +0.741 / +0.053
 
 Not run
 -------
