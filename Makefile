@@ -29,6 +29,7 @@ include eco/metal_fix.mk
 include eco/metal_fix_eco.mk
 include eco/spare_register.mk
 include eco/extended_metal_fix.mk
+include eco/rule_spacing.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
@@ -107,7 +108,7 @@ early-synth: $(SYNTH_NETLIST)
 
 # continuous integration
 # every step runs after a failure too, so one failure does not hide the next
-CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test metal-fix-checks-test handoff-test xcheck synth place route final \
+CI_STEPS := rtl-lint bench test mutant-proofs eco-checks-test rule-spacing-test metal-fix-checks-test handoff-test xcheck synth place route final \
   check-route scan-flush early check-floorplan equivalence-flow eco eco-checks equivalence-eco \
   metal-fix-source metal-fix-bench metal-fix-bench-base metal-fix-xcheck metal-fix-synth metal-fix-eco metal-fix-checks \
   metal-fix-equivalence-eco metal-fix-scan-flush extended-metal-fix-eco extended-metal-fix-checks \
@@ -140,7 +141,7 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 BASE_STEPS := xcheck check-floorplan equivalence-flow mutant-proofs
-EXTENDED_STEPS := eco eco-checks-test eco-checks equivalence-eco
+EXTENDED_STEPS := eco eco-checks-test rule-spacing-test eco-checks equivalence-eco
 METAL_FIX_STEPS := metal-fix-source metal-fix-bench metal-fix-bench-base metal-fix-xcheck metal-fix-synth \
   metal-fix-eco metal-fix-checks-test metal-fix-checks
 EXTENDED_METAL_FIX_STEPS := extended-metal-fix-eco extended-metal-fix-checks extended-metal-fix-equivalence-eco \

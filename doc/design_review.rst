@@ -583,10 +583,9 @@ on release 1.1's extended-life revision as a stand-in start.
      - two attempts in the ECO (runs, record eco-03): blockages around the
        wires left 1,242 shorts with the held nets' own wires, and the grown
        shapes as the held nets' own special wires left 16 violations with
-       their vias and the supply straps; neither is in the revision; the
-       spacing check on the extended-life revision, which must fail on the
-       present one and pass on the base and on release 1.1's revision, to be
-       run
+       their vias and the supply straps; neither is in the revision; ``make
+       rule-spacing``, which fails on the present revision and passes on the
+       base and on release 1.1's revision (outcome below)
    * - M18
      - A held clock wire takes the only free track beside a new buffer's pin.
        The router may not move it, so it leaves a short or a spacing
@@ -708,7 +707,17 @@ reaches 0.265 ns and its worst rerouted net 0.507 ns against 0.8 ns, hold
 with 60 ps of uncertainty is +0.053 ns at the fast corner, the clock-wiring
 comparison with the base passes, and the release run signs it off (runs,
 records extended-metal-fix-01 and release-03). M18: ``make eco-checks`` now
-fails on the ECO's misses. M20: eco/check_revision.py has a check
+fails on the ECO's misses. M17: ``make rule-spacing`` runs the spacing check
+that the row asks for (eco/check_rule_spacing.py, with tests that fail on a
+wire and on a via of another net nearer than the rule's spacing). On
+release 1.2's extended-life revision (16f9df42...) it fails: 39 wire pieces
+and 52 vias of 21 nets stand 0.210 to 0.550 um from 20 of the 89 nets with
+the rule, over 2,290 um of parallel run, and none of these pairs is in the
+base. 38 of the wire pieces face a clock wire at 0.215 or 0.220 um, beside
+19 clock nets, 533 um of it beside ``memory_clock_tap_836911``, as the row
+states. The extended-life metal-fix revision has the same shapes and adds
+none. The base, the metal-fix revision and release 1.1's extended-life
+revision pass. The fault itself stays open. M20: eco/check_revision.py has a check
 ``spare_wiring``, which ``make eco-checks`` runs, and which compares every
 net of spares alone with the start shape for shape. Run with ``make
 eco-checks`` in the working build on release 1.2's extended-life DEF
@@ -721,4 +730,4 @@ added and a tie net missing. The extended-life metal-fix revision leaves it
 out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
 on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10, M11
-(the fault simulation), M17, M19 and M21 are open.
+(the fault simulation), M17 (the spacing itself), M19 and M21 are open.
