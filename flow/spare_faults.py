@@ -8,23 +8,26 @@ class TallyError(Exception):
     pass
 
 
+def liberty_cells(path):
+    text = open(path).read()
+    for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
+        depth = 0
+        end = match.end() - 1
+        for position in range(match.end() - 1, len(text)):
+            if text[position] == '{':
+                depth += 1
+            elif text[position] == '}':
+                depth -= 1
+                if depth == 0:
+                    end = position
+                    break
+        yield match.group(1), text[match.end():end]
+
+
 def liberty_pins(paths):
     cells = {}
     for path in paths:
-        text = open(path).read()
-        for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
-            name = match.group(1)
-            depth = 0
-            end = match.end() - 1
-            for position in range(match.end() - 1, len(text)):
-                if text[position] == '{':
-                    depth += 1
-                elif text[position] == '}':
-                    depth -= 1
-                    if depth == 0:
-                        end = position
-                        break
-            body = text[match.end():end]
+        for name, body in liberty_cells(path):
             pins = {}
             for pin in re.finditer(r'\bpin\s*\(\s*"?([\w$\[\]]+)"?\s*\)\s*\{([^{}]*)', body):
                 direction = re.search(r'direction\s*:\s*"?(\w+)', pin.group(2))
@@ -34,11 +37,11 @@ def liberty_pins(paths):
     return cells
 
 
-def netlist_instances(path, cells, library_prefix):
+def netlist_statements(path):
     text = open(path).read()
     body = text[text.index('module '):]
     body = re.sub(r'//[^\n]*', '', body)
-    instances = []
+    statements = []
     statement = re.compile(r'^\s*(\S+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\)\s*;\s*$', re.S)
     for chunk in body.split(';')[1:]:
         chunk = chunk.strip()
@@ -47,7 +50,13 @@ def netlist_instances(path, cells, library_prefix):
         match = statement.match(chunk + ';')
         if not match:
             raise TallyError(f'unparsed statement: {chunk[:120]}')
-        master, name, connections = match.groups()
+        statements.append(match.groups())
+    return statements
+
+
+def netlist_instances(path, cells, library_prefix):
+    instances = []
+    for master, name, connections in netlist_statements(path):
         if not master.startswith(library_prefix):
             continue
         if master not in cells:
@@ -61,7 +70,7 @@ def netlist_instances(path, cells, library_prefix):
     return instances
 
 
-def tally(instances, cells, prefix):
+def pin_classes(instances, cells, prefix):
     net_users = defaultdict(set)
     for name, master, pins in instances:
         for net in pins.values():
@@ -83,8 +92,6 @@ def tally(instances, cells, prefix):
                 nets_in_use |= nets
                 grown = True
 
-    faults = Counter()
-    kinds = Counter()
     for name, master, pins in instances:
         cell_pins, flop = cells[master]
         if not any(direction == 'output' for direction in cell_pins.values()):
@@ -93,14 +100,23 @@ def tally(instances, cells, prefix):
         shared = {pin for pin, net in pins.items() if net and net_users[net] != {True}}
         for pin in cell_pins:
             if not spare:
-                faults['logic'] += 2
+                kind = 'logic'
             elif flop and pin in shared:
-                faults['spare flip-flop pins on the chains'] += 2
+                kind = 'spare flip-flop pins on the chains'
             elif name in used:
-                faults['spare gates in use'] += 2
+                kind = 'spare gates in use'
             else:
-                faults['spare, tied or unloaded'] += 2
-                kinds[master] += 2
+                kind = 'spare, tied or unloaded'
+            yield name, master, pin, kind
+
+
+def tally(instances, cells, prefix):
+    faults = Counter()
+    kinds = Counter()
+    for name, master, pin, kind in pin_classes(instances, cells, prefix):
+        faults[kind] += 2
+        if kind == 'spare, tied or unloaded':
+            kinds[master] += 2
     return faults, kinds
 
 
