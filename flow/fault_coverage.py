@@ -1,0 +1,958 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_faults  # noqa: E402
+
+
+class ModelError(Exception):
+    pass
+
+
+# liberty groups
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|([{}();:,]|[^\s{}();:,"\\]+|"(?:[^"\\]|\\.)*")', re.S)
+
+
+def tokens(text):
+    found = []
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            raise ModelError(f'Liberty text not understood near: {text[position:position + 60]!r}')
+        if match.group(1) is not None:
+            found.append(match.group(1))
+        position = match.end()
+    return found
+
+
+def groups(items, position=0):
+    attributes = {}
+    children = []
+    while position < len(items) and items[position] != '}':
+        name = items[position]
+        position += 1
+        if position >= len(items):
+            raise ModelError(f'Liberty statement {name} is cut off')
+        if items[position] == ':':
+            end = items.index(';', position)
+            attributes[name] = ' '.join(items[position + 1:end]).strip('"')
+            position = end + 1
+        elif items[position] == '(':
+            end = items.index(')', position)
+            arguments = [item.strip('"') for item in items[position + 1:end] if item != ',']
+            position = end + 1
+            if position < len(items) and items[position] == '{':
+                child_attributes, grandchildren, position = groups(items, position + 1)
+                children.append((name, arguments, child_attributes, grandchildren))
+                position += 1
+            elif position < len(items) and items[position] == ';':
+                position += 1
+        else:
+            raise ModelError(f'Liberty statement {name} {items[position]} not understood')
+    return attributes, children, position
+
+
+# liberty expressions
+
+class Expression:
+    def __init__(self, text):
+        self.text = text
+        self.items = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()]|\S", text)
+        self.position = 0
+        self.tree = self.either()
+        if self.position != len(self.items):
+            raise ModelError(f'cannot parse function "{text}"')
+
+    def peek(self):
+        return self.items[self.position] if self.position < len(self.items) else None
+
+    def take(self):
+        item = self.peek()
+        self.position += 1
+        return item
+
+    def either(self):
+        tree = self.both()
+        while self.peek() in ('+', '|'):
+            self.take()
+            tree = ('or', tree, self.both())
+        return tree
+
+    def both(self):
+        tree = self.differ()
+        while True:
+            item = self.peek()
+            if item in ('*', '&'):
+                self.take()
+            elif item is None or item in ('+', '|', ')'):
+                return tree
+            tree = ('and', tree, self.differ())
+
+    def differ(self):
+        tree = self.unary()
+        while self.peek() == '^':
+            self.take()
+            tree = ('xor', tree, self.unary())
+        return tree
+
+    def unary(self):
+        item = self.take()
+        if item == '!':
+            return ('not', self.unary())
+        if item == '(':
+            tree = self.either()
+            if self.take() != ')':
+                raise ModelError(f'cannot parse function "{self.text}"')
+        elif item in ('0', '1'):
+            tree = ('const', int(item))
+        elif item is not None and re.match(r'[A-Za-z_]', item):
+            tree = ('var', item)
+        else:
+            raise ModelError(f'cannot parse function "{self.text}"')
+        while self.peek() == "'":
+            self.take()
+            tree = ('not', tree)
+        return tree
+
+
+def parse(text):
+    return Expression(text).tree
+
+
+def variables(tree, found=None):
+    found = set() if found is None else found
+    if tree[0] == 'var':
+        found.add(tree[1])
+    for child in tree[1:]:
+        if isinstance(child, tuple):
+            variables(child, found)
+    return found
+
+
+def substitute(tree, names):
+    if tree[0] == 'var':
+        return names.get(tree[1], tree)
+    if tree[0] == 'const':
+        return tree
+    return (tree[0],) + tuple(substitute(child, names) for child in tree[1:])
+
+
+OPS = {'not': -1, 'and': -2, 'or': -3, 'xor': -4}
+
+
+def compile_tree(tree, index):
+    if tree[0] == 'var':
+        return [index[tree[1]]]
+    if tree[0] == 'const':
+        return [-6 if tree[1] else -5]
+    if tree[0] == 'unknown':
+        return [-7]
+    code = []
+    for child in tree[1:]:
+        code += compile_tree(child, index)
+    return code + [OPS[tree[0]]]
+
+
+def negate(tree):
+    return ('not', tree)
+
+
+def conjunction(trees):
+    tree = trees[0]
+    for other in trees[1:]:
+        tree = ('and', tree, other)
+    return tree
+
+
+# cells
+
+class Cell:
+    def __init__(self, name, pins, directions):
+        self.name = name
+        self.pins = pins
+        self.directions = directions
+        self.functions = {}
+        self.flop = None
+        self.clock_gate = None
+        self.latch = False
+
+    @property
+    def inputs(self):
+        return [pin for pin in self.pins if self.directions[pin] == 'input']
+
+    @property
+    def outputs(self):
+        return [pin for pin in self.pins if self.directions[pin] == 'output']
+
+    def single_input(self):
+        # a buffer or an inverter: the sense of its output, or None
+        if self.flop or self.clock_gate or len(self.inputs) != 1 or len(self.outputs) != 1:
+            return None
+        tree = self.functions.get(self.outputs[0])
+        if tree == ('var', self.inputs[0]):
+            return 0
+        if tree == ('not', ('var', self.inputs[0])):
+            return 1
+        return None
+
+
+def statetable_enable(arguments, table, state):
+    # rows with the clock low give the latch's open value, the enable of the gated clock
+    inputs = arguments[0].split()
+    clock = inputs[0]
+    terms = []
+    for row in table.replace('\\', ' ').split(','):
+        fields = [field.split() for field in row.split(':')]
+        if len(fields) != 3 or len(fields[0]) != len(inputs):
+            raise ModelError(f'cannot parse statetable row "{row.strip()}"')
+        values = dict(zip(inputs, fields[0]))
+        if values[clock] != 'L':
+            continue
+        if fields[2] == ['H']:
+            literals = [('var', pin) if value == 'H' else negate(('var', pin))
+                        for pin, value in values.items() if pin != clock and value in ('H', 'L')]
+            terms.append(conjunction(literals) if literals else ('const', 1))
+        elif fields[2] != ['L']:
+            raise ModelError(f'statetable row "{row.strip()}" of {state} has an output not modelled')
+    if not terms:
+        return clock, ('const', 0)
+    tree = terms[0]
+    for term in terms[1:]:
+        tree = ('or', tree, term)
+    return clock, tree
+
+
+def read_cells(paths):
+    pins = spare_faults.liberty_pins(paths)
+    cells = {}
+    for path in paths:
+        for name, body in spare_faults.liberty_cells(path):
+            pin_directions, _ = pins[name]
+            cell = Cell(name, list(pin_directions), dict(pin_directions))
+            attributes, children, _ = groups(tokens(body))
+            state_functions = {}
+            table = None
+            for kind, arguments, child, _ in children:
+                if kind == 'pin' and 'function' in child:
+                    cell.functions[arguments[0]] = parse(child['function'])
+                elif kind == 'pin' and 'state_function' in child:
+                    state_functions[arguments[0]] = child['state_function']
+                elif kind == 'ff' and cell.flop is None:
+                    cell.flop = {
+                        'state': arguments,
+                        'clock': parse(child['clocked_on']),
+                        'next': parse(child['next_state']),
+                        'clear': parse(child['clear']) if 'clear' in child else ('const', 0),
+                        'preset': parse(child['preset']) if 'preset' in child else ('const', 0),
+                    }
+                elif kind == 'latch':
+                    cell.latch = True
+                elif kind == 'statetable':
+                    table = (arguments, child.get('table', ''))
+            if table and state_functions:
+                output, text = next(iter(state_functions.items()))
+                state = table[0][1].strip()
+                clock, enable = statetable_enable(table[0], table[1], state)
+                if parse(text) not in (('and', ('var', clock), ('var', state)), ('and', ('var', state), ('var', clock))):
+                    raise ModelError(f'{name}: gated clock "{text}" is not the clock and the latch')
+                cell.clock_gate = {'clock': clock, 'output': output, 'state': state, 'enable': enable}
+            cells[name] = cell
+    return cells, pins
+
+
+def read_macro_pins(paths):
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)', text):
+            start = match.end()
+            following = re.search(r'\bcell\s*\(', text[start:])
+            body = text[start:start + following.start()] if following else text[start:]
+            directions = {}
+            for pin in re.finditer(r'\b(bus|pin)\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+                direction = re.search(r'direction\s*:\s*"?(\w+)', body[pin.end():])
+                if not direction:
+                    raise ModelError(f'{path}: pin {pin.group(2)} of {match.group(1)} has no direction')
+                directions.setdefault(pin.group(2), direction.group(1))
+            if not any(direction == 'output' for direction in directions.values()):
+                raise ModelError(f'{path}: {match.group(1)} has no output pin')
+            macros[match.group(1)] = directions
+    return macros
+
+
+# netlist
+
+def read_ports(path):
+    text = open(path).read()
+    text = re.sub(r'//[^\n]*', '', text)
+    ports = {}
+    for direction, high, low, names in re.findall(r'\b(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);', text):
+        if direction == 'inout':
+            raise ModelError(f'inout port {names.strip()} is not modelled')
+        for name in names.split(','):
+            name = name.strip()
+            if high:
+                for bit in range(int(low), int(high) + 1):
+                    ports[f'{name}[{bit}]'] = (direction, name)
+            else:
+                ports[name] = (direction, name)
+    if not ports:
+        raise ModelError(f'no ports in {path}')
+    return ports
+
+
+def macro_connections(text):
+    connections = {}
+    for pin, value in re.findall(r'\.(\w+)\s*\(\s*(\{[^{}]*\}|[^(){}]*?)\s*\)', text):
+        nets = [net.strip() for net in value.strip('{}').split(',')] if value.startswith('{') else [value.strip()]
+        connections[pin] = [net for net in nets if net]
+    return connections
+
+
+class Model:
+    pass
+
+
+def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_in, scan_out, prefix='spare_',
+          library_prefix='sg13g2_'):
+    cells, pins = read_cells(liberty_paths)
+    macros = read_macro_pins(macro_paths)
+    instances = spare_faults.netlist_instances(netlist, pins, library_prefix)
+    ports = read_ports(netlist)
+    for port in list(holds) + list(clocks) + [scan_enable]:
+        if port not in ports or ports[port][0] != 'input':
+            raise ModelError(f'no input port {port}')
+
+    # every statement is a library cell or a memory
+    memories = []
+    for master, name, connections in spare_faults.netlist_statements(netlist):
+        if master in cells:
+            continue
+        if master not in macros:
+            raise ModelError(f'instance {name} of {master}, which no Liberty file holds')
+        memories.append((name.strip(), master, macro_connections(connections)))
+    instances = [(name.strip(), master, connections) for name, master, connections in instances]
+    for name, master, _ in instances:
+        if cells[master].latch and not cells[master].clock_gate:
+            raise ModelError(f'instance {name} of latch {master}, which the capture model does not hold')
+
+    # drivers and loads
+    driver = {}
+    loads = defaultdict(list)
+
+    def drive(net, source):
+        if net in driver:
+            raise ModelError(f'net {net} has two drivers, {driver[net][0]} and {source[0]}')
+        driver[net] = source
+
+    for port, (direction, _) in ports.items():
+        if direction == 'input':
+            drive(port, ('port', port))
+        else:
+            loads[port].append(('port', port))
+    for name, master, connections in instances:
+        cell = cells[master]
+        for pin, net in connections.items():
+            if pin not in cell.directions:
+                raise ModelError(f'instance {name} of {master} connects pin {pin}, which the cell has not')
+            if not net:
+                continue
+            if cell.directions[pin] == 'output':
+                drive(net, (name, pin))
+            else:
+                loads[net].append((name, pin))
+    for name, master, connections in memories:
+        for pin, nets in connections.items():
+            direction = macros[master].get(pin)
+            if direction is None:
+                raise ModelError(f'memory {name} connects pin {pin}, which {master} has not')
+            for net in nets:
+                if direction == 'output':
+                    drive(net, (name, pin))
+                else:
+                    loads[net].append((name, pin))
+    undriven = sorted(net for net in loads if net not in driver)
+    if undriven:
+        raise ModelError(f'{len(undriven)} nets have loads and no driver, such as {undriven[0]}')
+
+    by_name = {name: (master, connections) for name, master, connections in instances}
+    memory_names = {name for name, _, _ in memories}
+
+    # clock trees, followed from the clock ports to flip-flops, clock gates and memories
+    clock_parent = {}
+    clock_cells = {}
+    flop_clock = {}
+    negative_clocks = 0
+    pending = [port for port in clocks]
+    for port in clocks:
+        clock_parent[port] = None
+    while pending:
+        net = pending.pop()
+        for name, pin in loads[net]:
+            if name == 'port':
+                raise ModelError(f'clock net {net} drives output port {pin}')
+            if name in memory_names:
+                clock_cells.setdefault(name, 'memory')
+                continue
+            master, connections = by_name[name]
+            cell = cells[master]
+            if cell.flop and cell.flop['clock'] in (('var', pin), ('not', ('var', pin))):
+                flop_clock[name] = net
+                negative_clocks += cell.flop['clock'][0] == 'not'
+                continue
+            if cell.clock_gate and pin == cell.clock_gate['clock']:
+                output = connections.get(cell.clock_gate['output'])
+            elif cell.single_input() is not None:
+                output = connections.get(cell.outputs[0])
+            else:
+                raise ModelError(f'clock net {net} drives pin {pin} of {name} ({master}), which is not a clock pin')
+            clock_cells[name] = 'gate' if cell.clock_gate else 'buffer'
+            if output:
+                if output in clock_parent:
+                    raise ModelError(f'clock net {output} is reached twice')
+                clock_parent[output] = name
+                pending.append(output)
+
+    # the clock gates on each flip-flop's path, and the tree cells that reach a flip-flop
+    flop_gates = {}
+    reaches_flop = set()
+    for flop, net in flop_clock.items():
+        gates = []
+        while clock_parent.get(net) is not None:
+            name = clock_parent[net]
+            reaches_flop.add(name)
+            master, connections = by_name[name]
+            cell = cells[master]
+            if cell.clock_gate:
+                gates.append(name)
+                net = connections[cell.clock_gate['clock']]
+            else:
+                net = connections[cell.inputs[0]]
+        flop_gates[flop] = gates
+    flops = [name for name, master, _ in instances if cells[master].flop]
+    unclocked = [name for name in flops if name not in flop_clock]
+    if unclocked:
+        raise ModelError(f'{len(unclocked)} flip-flops have no clock from a clock port, such as {unclocked[0]}')
+
+    # scan chains, followed back from each output like the chain flush does
+    chain_cells = set()
+    chain_flops = {}
+    outputs = sorted((port for port, (direction, base) in ports.items() if base == scan_out),
+                     key=lambda port: int(re.search(r'\[(\d+)\]', port).group(1)) if '[' in port else 0)
+    for chain, port in enumerate(outputs):
+        start = port.replace(scan_out, scan_in, 1)
+        net = port
+        while net != start:
+            source = driver.get(net)
+            if source is None or source[0] == 'port' or source[0] in memory_names:
+                raise ModelError(f'scan chain {chain} is cut at net {net}')
+            name, pin = source
+            master, connections = by_name[name]
+            cell = cells[master]
+            if cell.flop:
+                if name in chain_flops:
+                    raise ModelError(f'scan chain {chain} meets {name} twice')
+                chain_flops[name] = chain
+                net = connections.get('SCD')
+            elif cell.single_input() is not None:
+                chain_cells.add(name)
+                net = connections.get(cell.inputs[0])
+            else:
+                raise ModelError(f'scan chain {chain} is cut at {name} ({master})')
+            if not net:
+                raise ModelError(f'scan chain {chain} is cut at {name}, whose input is open')
+    unchained = [name for name in flops if name not in chain_flops]
+    if unchained:
+        raise ModelError(f'{len(unchained)} flip-flops are on no scan chain, such as {unchained[0]}')
+
+    # scan enable tree with each net's value in capture, and whether it reaches a flip-flop
+    enable_value = {scan_enable: holds.get(scan_enable, 0)}
+    enable_parent = {scan_enable: None}
+    enable_cells = {}
+    pending = [scan_enable]
+    while pending:
+        net = pending.pop()
+        for name, pin in loads[net]:
+            if name == 'port' or name in memory_names:
+                continue
+            master, connections = by_name[name]
+            sense = cells[master].single_input()
+            if sense is None or name in clock_cells:
+                continue
+            output = connections.get(cells[master].outputs[0])
+            enable_cells[name] = net
+            if output:
+                enable_value[output] = enable_value[net] ^ sense
+                enable_parent[output] = name
+                pending.append(output)
+    enable_reaches_flop = set()
+    for name, master, connections in instances:
+        if cells[master].flop and connections.get('SCE') in enable_value:
+            net = connections['SCE']
+            while net is not None and net not in enable_reaches_flop:
+                enable_reaches_flop.add(net)
+                parent = enable_parent[net]
+                net = enable_cells[parent] if parent else None
+
+    # nodes
+    model = Model()
+    model.programs = {}
+    model.node_program = []
+    model.node_inputs = []
+    model.node_names = []
+    model.observed = []
+
+    def program(tree, names):
+        code = tuple(compile_tree(tree, {name: index for index, name in enumerate(names)}))
+        return model.programs.setdefault(code, len(model.programs))
+
+    def node(tree, names, inputs, label):
+        model.node_program.append(-1 if tree is None else program(tree, names))
+        model.node_inputs.append(inputs)
+        model.node_names.append(label)
+        return len(model.node_program) - 1
+
+    unknown = node(('unknown',), [], [], 'unknown')
+    net_node = {}
+    free = []
+    for port, (direction, base) in ports.items():
+        if direction != 'input':
+            continue
+        if port in holds:
+            net_node[port] = node(('const', holds[port]), [], [], port)
+        elif port in clocks:
+            net_node[port] = node(('const', 0), [], [], port)
+        else:
+            net_node[port] = node(None, [], [], port)
+            free.append(port)
+    for name, _, connections in memories:
+        for pin, nets in connections.items():
+            for net in nets:
+                if driver.get(net) == (name, pin):
+                    net_node[net] = unknown
+
+    # each cell's output nodes are made before their inputs are joined, since the netlist is in no order
+    pending_inputs = []
+    sites = defaultdict(list)
+    state_node = {}
+    for name, master, connections in instances:
+        cell = cells[master]
+        if cell.clock_gate:
+            enable = cell.clock_gate['enable']
+            names = sorted(variables(enable))
+            index = node(enable, names, None, name + '/' + cell.clock_gate['state'])
+            pending_inputs.append((index, name, names))
+            sites[(name, cell.clock_gate['state'])].append((index, -1))
+            for pin in names:
+                sites[(name, pin)].append((index, names.index(pin)))
+            state_node[name] = index
+            continue
+        if name in clock_cells:
+            continue
+        if cell.flop:
+            flop = cell.flop
+            state, inverse = flop['state']
+            iq = node(None, [], [], name + '/' + state)
+            free.append(name + '/' + state)
+            held = ('and', negate(flop['clear']), ('var', '$state'))
+            held = ('or', held, flop['preset'])
+            for pin in cell.outputs:
+                tree = substitute(cell.functions[pin], {state: held, inverse: negate(held)})
+                names = sorted(variables(tree))
+                index = node(tree, names, None, name + '/' + pin)
+                pending_inputs.append((index, name, names, {'$state': iq}))
+                net = connections.get(pin)
+                if net:
+                    net_node[net] = index
+                sites[(name, pin)].append((index, -1))
+                for other in names:
+                    if not other.startswith('$'):
+                        sites[(name, other)].append((index, names.index(other)))
+            gates = flop_gates[name]
+            enables = [('var', f'$enable{k}') for k in range(len(gates))]
+            clocked = flop['next']
+            if enables:
+                enable = conjunction(enables)
+                clocked = ('or', ('and', enable, clocked), ('and', negate(enable), ('var', '$state')))
+            tree = ('or', ('and', negate(flop['clear']), clocked), flop['preset'])
+            names = sorted(variables(tree))
+            index = node(tree, names, None, name + '/capture')
+            extra = {'$state': iq}
+            extra.update({f'$enable{k}': ('gate', gate) for k, gate in enumerate(gates)})
+            pending_inputs.append((index, name, names, extra))
+            model.observed.append(index)
+            for other in names:
+                if not other.startswith('$'):
+                    sites[(name, other)].append((index, names.index(other)))
+            continue
+        for pin in cell.outputs:
+            if pin not in cell.functions:
+                raise ModelError(f'output {pin} of {master} has no function')
+            tree = cell.functions[pin]
+            names = sorted(variables(tree))
+            unknown_names = [other for other in names if other not in cell.inputs]
+            if unknown_names:
+                raise ModelError(f'function of {master} pin {pin} reads {unknown_names[0]}, which is no input')
+            index = node(tree, names, None, name + '/' + pin)
+            pending_inputs.append((index, name, names))
+            net = connections.get(pin)
+            if net:
+                net_node[net] = index
+            sites[(name, pin)].append((index, -1))
+            for other in names:
+                sites[(name, other)].append((index, names.index(other)))
+
+    open_pins = 0
+    for entry in pending_inputs:
+        index, name, names = entry[:3]
+        extra = entry[3] if len(entry) > 3 else {}
+        connections = by_name[name][1]
+        inputs = []
+        for pin in names:
+            if pin in extra:
+                source = extra[pin]
+                inputs.append(state_node[source[1]] if isinstance(source, tuple) else source)
+                continue
+            net = connections.get(pin)
+            if not net:
+                open_pins += 1
+                inputs.append(unknown)
+            elif net not in net_node:
+                raise ModelError(f'net {net} at {name}/{pin} comes from the clock tree or from nothing modelled')
+            else:
+                inputs.append(net_node[net])
+        model.node_inputs[index] = inputs
+
+    for port, (direction, _) in ports.items():
+        if direction == 'output':
+            model.observed.append(net_node.get(port, unknown))
+
+    # fault classes, in order: unused spare, scan flush, not modelled, by the memory clock, capture
+    faults = []
+    for name, master, pin, kind in spare_faults.pin_classes(instances, pins, prefix):
+        cell = cells[master]
+        connections = by_name[name][1]
+        for value in (0, 1):
+            group = None
+            reason = None
+            gate = cell.clock_gate
+            if name in clock_cells and (not gate or pin in (gate['clock'], gate['output'])):
+                if name in reaches_flop:
+                    group, reason = 'flush', 'clock tree'
+                else:
+                    group, reason = 'undetected', 'memory clock'
+            elif cell.flop and cell.flop['clock'] in (('var', pin), ('not', ('var', pin))):
+                group, reason = 'flush', 'clock tree'
+            elif cell.clock_gate and pin == cell.clock_gate['state'] and value == 0:
+                group, reason = 'flush', 'clock tree'
+            elif cell.flop and pin in ('SCD',) + tuple(cell.outputs):
+                group, reason = 'flush', 'scan path'
+            elif name in chain_cells:
+                group, reason = 'flush', 'scan path'
+            elif ((cell.flop or gate) and pin == 'SCE' or name in enable_cells) and \
+                    value == enable_value.get(connections.get(pin)):
+                if cell.flop and connections.get('D') == connections.get('SCD'):
+                    group, reason = 'undetected', 'scan enable'
+                elif cell.flop or name in enable_cells and connections.get(cell.outputs[0]) in enable_reaches_flop:
+                    group, reason = 'flush', 'scan enable'
+                else:
+                    group, reason = 'not modelled', 'clock gate test enable'
+            if group is None:
+                group = 'capture'
+            if kind == 'spare, tied or unloaded':
+                group = 'spare'
+            faults.append({'instance': name, 'master': master, 'pin': pin, 'value': value, 'group': group,
+                           'reason': reason, 'sites': sites.get((name, pin), []), 'kind': kind})
+
+    universe, _ = spare_faults.tally(instances, pins, prefix)
+    if len(faults) != sum(universe.values()):
+        raise ModelError(f'{len(faults)} faults listed, spare-faults counts {sum(universe.values())}')
+    spares = sum(1 for fault in faults if fault['group'] == 'spare')
+    if spares != universe['spare, tied or unloaded']:
+        raise ModelError(f'{spares} faults on unused spares, spare-faults counts {universe["spare, tied or unloaded"]}')
+
+    model.faults = faults
+    model.free = free
+    model.open_pins = open_pins
+    model.instances = len(instances)
+    model.memories = len(memories)
+    model.flops = len(flops)
+    model.chains = len(outputs)
+    model.clock_gates = sum(1 for kind in clock_cells.values() if kind == 'gate')
+    model.clock_buffers = sum(1 for kind in clock_cells.values() if kind == 'buffer')
+    model.negative_clocks = negative_clocks
+    model.holds = holds
+    model.clocks = clocks
+    model.ports = ports
+    return model
+
+
+def write_gates(model, path):
+    simulated = [index for index, fault in enumerate(model.faults) if fault['group'] in ('capture', 'spare')
+                 and fault['sites']]
+    codes = sorted(model.programs.items(), key=lambda item: item[1])
+    with open(path, 'w') as out:
+        out.write(f'gates1 {len(model.node_program)} {len(codes)} {len(model.observed)} {len(simulated)}\n')
+        for code, _ in codes:
+            out.write(f'{len(code)} {" ".join(map(str, code))}\n')
+        for program, inputs in zip(model.node_program, model.node_inputs):
+            out.write(f'{program} {len(inputs)} {" ".join(map(str, inputs))}\n')
+        out.write(' '.join(map(str, model.observed)) + '\n')
+        for index in simulated:
+            fault = model.faults[index]
+            sites = ' '.join(f'{node} {pin}' for node, pin in fault['sites'])
+            out.write(f'{fault["value"]} {len(fault["sites"])} {sites}\n')
+        out.write('end\n')
+    return simulated
+
+
+def simulate(model, engine, work, patterns, seed, threads, exhaustive=False):
+    os.makedirs(work, exist_ok=True)
+    gates = os.path.join(work, 'gates.txt')
+    results = os.path.join(work, 'first_detection.txt')
+    simulated = write_gates(model, gates)
+    command = [engine, gates, results, '--threads', str(threads)]
+    command += ['--exhaustive'] if exhaustive else ['--patterns', str(patterns), '--seed', str(seed)]
+    run = subprocess.run(command, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise ModelError(f'fault simulator failed: {run.stderr.strip() or run.stdout.strip()}')
+    first = [int(line) for line in open(results)]
+    if len(first) != len(simulated):
+        raise ModelError(f'fault simulator gave {len(first)} results for {len(simulated)} faults')
+    for fault in model.faults:
+        fault['first'] = -1
+    for index, pattern in zip(simulated, first):
+        model.faults[index]['first'] = pattern
+    return run.stdout
+
+
+def pin_kind(fault):
+    if fault['reason']:
+        return fault['reason']
+    if not fault['sites']:
+        return 'pin without effect'
+    pin = fault['pin']
+    master = fault['master']
+    if 'sdf' in master or 'df' in master:
+        return {'D': 'flip-flop data', 'SCE': 'flip-flop scan enable', 'RESET_B': 'flip-flop reset'}.get(pin, pin)
+    if 'gcp' in master:
+        return 'clock gate enable'
+    if 'tie' in master:
+        return 'tie output'
+    return 'gate output' if pin in ('X', 'Y') else 'gate input'
+
+
+def module_prefix(name):
+    name = name.lstrip('\\')
+    return name.split('.')[0] if '.' in name else None
+
+
+def fanout_modules(model):
+    # a cell without a module in its name takes the module of the nearest flip-flop that it feeds
+    label = {}
+    queue = []
+    for index, name in enumerate(model.node_names):
+        if name.endswith('/capture'):
+            label[index] = module_prefix(name.rsplit('/', 1)[0]) or '(top)'
+            queue.append(index)
+    for index in model.observed:
+        if index not in label:
+            label[index] = '(output ports)'
+            queue.append(index)
+    for index in queue:
+        for source in model.node_inputs[index]:
+            if source not in label:
+                label[source] = label[index]
+                queue.append(source)
+    return label
+
+
+def module_of(fault, label):
+    prefix = module_prefix(fault['instance'])
+    if prefix:
+        return prefix
+    for node, _ in fault['sites']:
+        if node in label:
+            return label[node] + ' (by fanout)'
+    return '(unnamed, unobserved)'
+
+
+def cause(fault, label):
+    if fault['reason']:
+        return {'memory clock': 'clock buffer that reaches only memories',
+                'scan enable': 'scan enable of a flip-flop whose D is its scan input'}[fault['reason']]
+    function = 'L_HI' if fault['pin'] == 'L_HI' else 'L_LO' if fault['pin'] == 'L_LO' else None
+    if function and fault['value'] == (function == 'L_HI'):
+        return 'tie output stuck at its own value'
+    if fault['pin'] == 'RESET_B' and fault['value'] == 1:
+        return 'flip-flop reset stuck inactive, resets held'
+    if not any(node in label for node, _ in fault['sites']):
+        return 'no path to a flip-flop or output port'
+    return 'other (memory X, random-resistant or redundant)'
+
+
+def classify(fault):
+    if fault['group'] == 'spare':
+        return 'spare'
+    if fault['group'] in ('flush', 'not modelled'):
+        return fault['group']
+    return 'capture' if fault.get('first', -1) >= 0 else 'undetected'
+
+
+def report(model, arguments, engine_output, seconds):
+    total = len(model.faults)
+    classes = Counter(classify(fault) for fault in model.faults)
+    testable = total - classes['spare']
+    detected = classes['capture'] + classes['flush']
+    lines = []
+    lines.append(f'netlist {arguments.netlist}')
+    lines.append(f'instances {model.instances}, flip-flops {model.flops} on {model.chains} scan chains, '
+                 f'clock gates {model.clock_gates}, clock tree buffers {model.clock_buffers}, memories {model.memories}')
+    lines.append('')
+    lines.append('Fault universe')
+    lines.append(f'stuck-at-0 and stuck-at-1 on every pin of every library cell with an output, uncollapsed: {total}')
+    lines.append(f'spare-faults counts {total} on the same netlist, {classes["spare"]} of them on unused spares')
+    lines.append('')
+    lines.append('Test model (full-scan capture, one capture cycle per pattern)')
+    for port, value in sorted(model.holds.items()):
+        lines.append(f'  {port} held at {value}')
+    lines.append(f'  {", ".join(model.clocks)} pulse once; every flip-flop captures from the loaded state, and a flip-flop '
+                 'behind a clock gate captures only when the gate is enabled (GATE or SCE), else holds')
+    free_ports = [name for name in model.free if '/' not in name]
+    widths = Counter(model.ports[name][1] for name in free_ports)
+    names = ', '.join(f'{base}[{count - 1}:0]' if count > 1 or base + '[0]' in model.ports else base
+                      for base, count in widths.items())
+    lines.append(f'  free primary inputs: {len(free_ports)} port bits ({names})')
+    lines.append(f'  pseudo inputs: the Q state of each of the {model.flops} scan flip-flops, loaded by the chains')
+    lines.append('  pseudo outputs: the value each flip-flop captures (its D through the scan multiplexer, reset and '
+                 'clock gate), unloaded by the chains; every output port is observed too')
+    lines.append('  memory outputs are unknown (X); three-valued simulation, so a difference that meets an X is no '
+                 'detection; memory inputs are not observed')
+    lines.append(f'  input pins left open: {model.open_pins}, simulated as X')
+    if model.negative_clocks:
+        lines.append(f'  flip-flops clocked on the falling edge: {model.negative_clocks}')
+    lines.append('')
+    lines.append('Faults detected by the chain flush without simulation')
+    lines.append('  clock tree: CLK of every flip-flop, both pins of each clock buffer and inverter that leads to a '
+                 'flip-flop, CLK and GCLK of each clock gate, and the gate\'s latch output stuck-at-0; a stuck clock '
+                 'stops the chains behind it')
+    lines.append('  scan path: SCD and Q of every flip-flop and both pins of each buffer and inverter on a chain; '
+                 'the flush shifts both values through each of them')
+    lines.append('  scan enable: flip-flop SCE pins, and buffers of the scan enable tree that reach one, stuck at '
+                 'their capture value, since the flip-flop then loads D in shift; a flip-flop whose D is its own '
+                 'scan input is left undetected')
+    lines.append('Not modelled: a clock gate SCE pin, and scan enable buffers that reach only clock gates, stuck at '
+                 'the capture value; this acts only in shift, where the gate then follows its functional enable')
+    lines.append('')
+    lines.append('Classes')
+    rows = [('detected by capture patterns', classes['capture']),
+            ('detected by the chain flush', classes['flush']),
+            ('on unused spares, untestable', classes['spare']),
+            ('not modelled (clock gate test enable in shift)', classes['not modelled']),
+            ('not detected', classes['undetected'])]
+    for label, count in rows:
+        lines.append(f'  {label:<48} {count:>8} {100.0 * count / total:6.2f}%')
+    lines.append(f'  {"all":<48} {total:>8}')
+    lines.append('')
+    lines.append(f'coverage {detected} / ({total} - {classes["spare"]}) = {100.0 * detected / testable:.2f}%')
+    patterns = arguments.patterns
+    lines.append(f'patterns {patterns}, seed {arguments.seed}, threads {arguments.threads}')
+    lines.append('')
+    lines.append('Coverage by pattern count (the engine drops a fault in the first block of 64 that detects it)')
+    checkpoints = sorted({count for count in (64, 1024, 8192, 16384, 32768, 65536, 131072) if count < patterns}
+                         | {patterns})
+    for count in checkpoints:
+        found = sum(1 for fault in model.faults if classify(fault) == 'capture' and fault['first'] < count)
+        lines.append(f'  {count:>7} patterns: capture {found:>7}, with flush {100.0 * (found + classes["flush"]) / testable:6.2f}%')
+    spare_hits = sum(1 for fault in model.faults if fault['group'] == 'spare' and fault.get('first', -1) >= 0)
+    lines.append(f'of the unused-spare faults, the capture patterns would detect {spare_hits} (chained spare '
+                 'flip-flops with tied D or reset); they stay in the spare class')
+    lines.append('')
+    lines.append('The faults not detected are unclassified: no test generation or proof was run on them, so they are '
+                 'neither proven redundant nor shown testable.')
+    undetected = [fault for fault in model.faults if classify(fault) == 'undetected']
+    label = fanout_modules(model)
+    by_cause = Counter(cause(fault, label) for fault in undetected)
+    by_module = Counter(module_of(fault, label) for fault in undetected)
+    by_kind = Counter(pin_kind(fault) + f' stuck-at-{fault["value"]}' for fault in undetected)
+    by_group = Counter((module_of(fault, label), pin_kind(fault), fault['value']) for fault in undetected)
+    lines.append('')
+    lines.append('Not detected, by cause')
+    for reason, count in by_cause.most_common():
+        lines.append(f'  {reason:<56} {count:>7}')
+    lines.append('')
+    lines.append('A cell without a module in its instance name is counted under the module of the nearest '
+                 'flip-flop that it feeds, marked "by fanout".')
+    lines.append('Not detected, by module')
+    for module, count in by_module.most_common():
+        lines.append(f'  {module:<44} {count:>7}')
+    lines.append('')
+    lines.append('Not detected, by pin kind')
+    for kind, count in by_kind.most_common():
+        lines.append(f'  {kind:<40} {count:>7}')
+    lines.append('')
+    lines.append('Not detected, 20 largest groups (module, pin kind, stuck value)')
+    for (module, kind, value), count in by_group.most_common(20):
+        lines.append(f'  {module:<40} {kind:<28} sa{value} {count:>7}')
+    lines.append('')
+    lines.append('Engine')
+    lines += ['  ' + line for line in engine_output.strip().splitlines()]
+    lines.append(f'  whole run {seconds:.0f} s')
+    return '\n'.join(lines) + '\n'
+
+
+def port_values(items):
+    values = {}
+    for item in items:
+        port, _, value = item.partition('=')
+        if value not in ('0', '1'):
+            raise ModelError(f'hold {item} is not PORT=0 or PORT=1')
+        values[port] = int(value)
+    return values
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--netlist', required=True)
+    parser.add_argument('--liberty', action='append', required=True)
+    parser.add_argument('--macro-liberty', action='append', default=[])
+    parser.add_argument('--engine', required=True)
+    parser.add_argument('--work', required=True)
+    parser.add_argument('--report', required=True)
+    parser.add_argument('--hold', action='append', default=[])
+    parser.add_argument('--clock', action='append', default=[])
+    parser.add_argument('--scan-enable', default='scan_en')
+    parser.add_argument('--scan-in', default='scan_in')
+    parser.add_argument('--scan-out', default='scan_out')
+    parser.add_argument('--patterns', type=int, default=16384)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--expect-faults', type=int)
+    arguments = parser.parse_args(argv)
+    start = time.time()
+    try:
+        model = build(arguments.netlist, arguments.liberty, arguments.macro_liberty, port_values(arguments.hold),
+                      arguments.clock, arguments.scan_enable, arguments.scan_in, arguments.scan_out)
+        if arguments.expect_faults is not None and arguments.expect_faults != len(model.faults):
+            raise ModelError(f'{len(model.faults)} faults, {arguments.expect_faults} expected')
+        output = simulate(model, arguments.engine, arguments.work, arguments.patterns, arguments.seed,
+                          arguments.threads)
+    except (OSError, ValueError, ModelError, spare_faults.TallyError) as error:
+        print(f'fault-coverage: {error}')
+        return 1
+    text = report(model, arguments, output, time.time() - start)
+    with open(arguments.report, 'w') as out:
+        out.write(text)
+    print(text, end='')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
