@@ -839,13 +839,14 @@ def report(model, arguments, engine_output, seconds):
     if model.negative_clocks:
         lines.append(f'  flip-flops clocked on the falling edge: {model.negative_clocks}')
     lines.append('')
+    flush = Counter(fault['reason'] for fault in model.faults if classify(fault) == 'flush')
     lines.append('Faults detected by the chain flush without simulation')
-    lines.append('  clock tree: CLK of every flip-flop, both pins of each clock buffer and inverter that leads to a '
+    lines.append(f'  clock tree, {flush["clock tree"]} faults: CLK of every flip-flop, both pins of each clock buffer and inverter that leads to a '
                  'flip-flop, CLK and GCLK of each clock gate, and the gate\'s latch output stuck-at-0; a stuck clock '
                  'stops the chains behind it')
-    lines.append('  scan path: SCD and Q of every flip-flop and both pins of each buffer and inverter on a chain; '
+    lines.append(f'  scan path, {flush["scan path"]} faults: SCD and Q of every flip-flop and both pins of each buffer and inverter on a chain; '
                  'the flush shifts both values through each of them')
-    lines.append('  scan enable: flip-flop SCE pins, and buffers of the scan enable tree that reach one, stuck at '
+    lines.append(f'  scan enable, {flush["scan enable"]} faults: flip-flop SCE pins, and buffers of the scan enable tree that reach one, stuck at '
                  'their capture value, since the flip-flop then loads D in shift; a flip-flop whose D is its own '
                  'scan input is left undetected')
     lines.append('Not modelled: a clock gate SCE pin, and scan enable buffers that reach only clock gates, stuck at '
