@@ -30,6 +30,7 @@ include eco/metal_fix_eco.mk
 include eco/spare_register.mk
 include eco/extended_metal_fix.mk
 include eco/rule_spacing.mk
+include flow/faults.mk
 
 # the last netlist that the flow has written
 FLOW_NETLIST = $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
@@ -89,7 +90,7 @@ antenna-test:
 gds-compare-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/test_gds_compare.py
 
-test: model-test lanes-test antenna-test gds-compare-test
+test: model-test lanes-test antenna-test gds-compare-test fault-coverage-test
 
 # constraints and taps on the placed design
 $(STAMPS)/early.sha256: STAMP_FILES = $(PLACED_DEF) constraints/func.sdc constraints/shift.sdc \

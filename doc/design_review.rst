@@ -669,8 +669,14 @@ to Metal4 and Via1 to Via3 changed (metal-fix-01). M11: ``make
 spare-faults`` counts the stuck-at faults on cell pins of the routed
 netlist; the unused spares hold 9,836 of 799,984 (1.23%), which no test can
 reach, and the spare flip-flops' 1,392 on their chain pins stay testable.
-That is a count of pins, not a fault simulation, so the block's coverage
-itself is still not measured. M12 to M14: Interface, section Registers, now
+``make fault-coverage`` then simulated the same 799,984 faults in
+full-scan capture with 1,048,576 random patterns, memory outputs unknown
+(runs, record faults-01): 599,425 are detected by the capture patterns and
+136,943 on the clock tree and the scan path are credited to the scan flush,
+93.19% of the 790,148 outside the unused spares. The 53,638 left are not
+classified, since no test generation was run on them; 13,790 of them are
+flip-flop resets stuck inactive, which a reset pattern would test, and about
+17,000 lie behind a register that random patterns load only rarely. M12 to M14: Interface, section Registers, now
 gives the cycle at which a read sees a refusal, the first counted strobe
 after a core reset and the pairs that a STATUS and a REFUSED read can show;
 ``+test=refused_seen`` covers reads and clearing writes stepped one cycle at
@@ -730,4 +736,5 @@ added and a tie net missing. The extended-life metal-fix revision leaves it
 out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
 on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10, M11
-(the fault simulation), M17 (the spacing itself), M19 and M21 are open.
+(test generation for the faults left), M17 (the spacing itself), M19 and
+M21 are open.

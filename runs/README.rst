@@ -658,8 +658,10 @@ revision's GDS before its sign-off (release-02, first attempt).
 
 Checks run on their own beside the flow runs: `drc-01 <drc-01.rst>`__ (the
 kit's extra DRC rules on the base revision), `antenna-01 <antenna-01.rst>`__
-(the strict antenna deck on both revisions) and `handoff-01 <handoff-01.rst>`__
-(hand-off views from sign-off's parasitics).
+(the strict antenna deck on both revisions), `handoff-01 <handoff-01.rst>`__
+(hand-off views from sign-off's parasitics) and `faults-01 <faults-01.rst>`__
+(stuck-at fault simulation of the routed base, 93.19% of the faults outside
+the unused spares detected).
 
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
