@@ -486,7 +486,8 @@ on release 1.1's extended-life revision as a stand-in start.
        untestable. A spare that a fix uses becomes testable through the scan
        flip-flops around it.
      - ``make spare-faults`` on the rebuilt base, a count of the faults on
-       the spares' pins; a fault simulation of the block, to be run
+       the spares' pins; ``make fault-coverage``, the fault simulation of
+       the block (runs, record faults-01)
    * - M12
      - Update strobe says that a strobe that fails a condition is refused and
        counted, and ENABLE is 0 in reset. A strobe while the core is in reset
