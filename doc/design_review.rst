@@ -614,7 +614,8 @@ on release 1.1's extended-life revision as a stand-in start.
      - The nets are held before the incremental global route ends its
        session, so that it skips them and takes nothing off their wiring.
      - ``make eco`` with the hold moved, which must leave 0 of 5,454 clock
-       nets changed and pass ``make eco-checks``, to be run
+       nets changed and pass ``make eco-checks``; run as a trial (runs,
+       record eco-04), not yet in a release
    * - M20
      - The ECO now also holds the islands' ties, but no check looks at their
        wiring, since the spare check compares pins only. In release 1.1's
@@ -738,4 +739,8 @@ out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
 on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10, M11
 (test generation for the faults left), M17 (the spacing itself), M19 and
-M21 are open.
+M21 are open. M19: a trial with the hold moved ahead of the end of the global
+router's session (runs, record eco-04) left 0 of 5,454 clock nets changed and
+no miss, and passed ``make eco-checks``, but gives a layout other than
+release 1.2's, so the fix waits for a release that signs both extended-life
+revisions off again.

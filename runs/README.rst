@@ -650,6 +650,19 @@ models, so every slack here is an estimate.
      - not measured
      - `release-03 <release-03.rst>`__
 
+   * - eco-04, trial of the extended-life ECO with the nets held before global routing ends
+     - the timing ECO on spares-01e with the hold moved; no sign-off, not in a release
+     - +0.739 (ECO's own)
+     - 0
+     - +0.053 (ECO's own, 60 ps)
+     - 129 before rip-up, on 72 nets
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `eco-04 <eco-04.rst>`__
+
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
 run reproduced (eea039fe...). A first make release, on commit fb5c30c, signed
