@@ -3,8 +3,9 @@
 # routed database, timed with that revision's constraints and held to its transition limit
 EXT_METAL_FIX_BASE_DIR ?= $(ECO_DIR)
 EXT_METAL_FIX_ECO_DIR ?= $(CURDIR)/build/extended_metal_fix_eco
-# a stacked gate of strength 1 reaches about 130 um within 0.8 ns at the slow corner
-EXT_METAL_FIX_REACH := 130
+# a stacked gate of strength 1 reaches about 125 to 150 um of routed wire within 0.8 ns at the
+# slow corner, so the reach in a straight line is shorter and leaves room for a detour
+EXT_METAL_FIX_REACH := 110
 
 # the stamp stays in the base's stamp folder, as the metal-fix revision's does, so that the
 # proof's sub-make with its own STAMPS does not redo the ECO

@@ -14,7 +14,8 @@ METAL_FIX_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(f
 # parasitics come from OpenROAD's extractor, as the sign-off's do
 METAL_FIX_EXTRACTOR ?= openroad
 # the constraints that the last session times with, and the reach in microns beyond which
-# a far group of the OR is joined in its own island and carried by its buffer (none: no limit)
+# a far group of the OR is joined in its own island and a stacked gate of the patch is
+# carried by a buffer (none: no limit)
 METAL_FIX_SDC_DIR ?= constraints
 METAL_FIX_REACH ?=
 
@@ -42,7 +43,7 @@ $(METAL_FIX_ECO_DIR)/6_final.def: $(METAL_FIX_STAMP) $(FLOW_MEMORY_LIBS)
 	METAL_FIX_BASE_ODB=$(METAL_FIX_ECO_DIR)/base.odb \
 	  $(METAL_FIX_SESSION) eco/metal_fix_eco.tcl > $(METAL_FIX_ECO_DIR)/eco.log 2>&1 \
 	  || { tail -20 $(METAL_FIX_ECO_DIR)/eco.log; exit 1; }; \
-	grep -E 'FLW-10(3[5-9]|4[0-9])' $(METAL_FIX_ECO_DIR)/eco.log; \
+	grep -E 'FLW-10(3[5-9]|4[0-9]|50|6[0-9])' $(METAL_FIX_ECO_DIR)/eco.log; \
 	METAL_FIX_BOTTOM_LAYER=Metal2 METAL_FIX_TOP_LAYER=Metal4 \
 	  $(METAL_FIX_SESSION) eco/metal_fix_route.tcl > $(METAL_FIX_ECO_DIR)/route.log 2>&1 \
 	  || { tail -20 $(METAL_FIX_ECO_DIR)/route.log; exit 1; }; \

@@ -183,36 +183,77 @@ foreach entry [lsort -real -decreasing -index 0 [lrange [lsort -real -index 0 $n
 }
 
 # reach limit
-# with METAL_FIX_REACH (um) set, a group gate farther than that from the one nearest the
-# bits does not drive the long net to the OR itself: the groups of its island are joined
-# there by a nand2, the island's buffer carries the join to the OR's island, and an
-# inverter there gives it the sense of a group; a stacked gate of strength 1 reaches
-# about 130 um within 0.8 ns at the slow corner (Design review, row M6)
+# with METAL_FIX_REACH (um) set, the OR's spare is chosen first, and a group gate farther
+# than that from it does not drive the long net to the OR itself: the groups of its island
+# are joined there by a nand2, the island's buffer carries the join to the OR's island, and
+# an inverter there gives it the sense of a group; a stacked gate of strength 1 reaches
+# about 130 um of routed wire within 0.8 ns at the slow corner (Design review, rows M6 and
+# M21), so the reach is taken shorter in a straight line to leave room for a detour
 if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
   lappend gates refused_seen sg13g2_nand4_1 {A refused_low_0 B refused_low_1 C refused_low_2 D refused_low_3}
 } else {
   set reach [expr {$::env(METAL_FIX_REACH) * $dbu}]
   set root [lindex [lsort -real -index 0 $nearest] 0 1]
   lassign [$root getLocation] root_x root_y
-  set inputs {}
-  set islands {}
-  dict for {gate inst} $preset {
-    lassign [$inst getLocation] ix iy
-    if {abs($ix - $root_x) + abs($iy - $root_y) <= $reach} {
-      lappend inputs $gate
-    } elseif {[regexp {^(spare_.*)_[a-z0-9]+_[0-9]+$} [$inst getName] -> island]} {
-      dict lappend islands $island $gate
-    } else {
-      utl::error FLW 1045 "spare [$inst getName] is not named by its island"
+
+  # groups that an OR at x, y takes itself, and the far ones by island
+  proc reach_plan {x y} {
+    set inputs {}
+    set islands {}
+    dict for {gate inst} $::preset {
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $x) + abs($iy - $y) <= $::reach} {
+        lappend inputs $gate
+      } elseif {[regexp {^(spare_.*)_[a-z0-9]+_[0-9]+$} [$inst getName] -> island]} {
+        dict lappend islands $island $gate
+      } else {
+        utl::error FLW 1045 "spare [$inst getName] is not named by its island"
+      }
+    }
+    return [list $inputs $islands]
+  }
+
+  # the OR's spare
+  # the free nand nearest to the group gate nearest the bits whose input count matches the
+  # groups that it then takes and the far islands that it then joins, at most two groups each
+  set ranked {}
+  foreach master {sg13g2_nand2_1 sg13g2_nand3_1 sg13g2_nand4_1} {
+    if {[dict exists $free $master]} {
+      foreach inst [dict get $free $master] {
+        lassign [$inst getLocation] ix iy
+        lappend ranked [list [expr {abs($ix - $root_x) + abs($iy - $root_y)}] $inst]
+      }
     }
   }
+  set or_spare ""
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign $entry distance inst
+    lassign [$inst getLocation] ix iy
+    lassign [reach_plan $ix $iy] inputs islands
+    set fits 1
+    dict for {island members} $islands {
+      if {[llength $members] > 2} {
+        set fits 0
+      }
+    }
+    if {$fits && [[$inst getMaster] getName] eq "sg13g2_nand[expr {[llength $inputs] + [dict size $islands]}]_1"} {
+      set or_spare $inst
+      break
+    }
+  }
+  if {$or_spare eq ""} {
+    utl::error FLW 1061 "no free nand2, nand3 or nand4 takes the groups of REFUSED within [expr {$reach / double($dbu)}] um"
+  }
+  lassign [$or_spare getLocation] or_x or_y
+  utl::info FLW 1050 [format "the OR of REFUSED takes %s, %.1f um from %s" [$or_spare getName] \
+    [expr {$distance / double($dbu)}] [$root getName]]
 
   # inverters beside the OR, nearest first
   set inverters {}
   if {[dict exists $free sg13g2_inv_1]} {
     set inverters [lmap entry [lsort -real -index 0 [lmap inst [dict get $free sg13g2_inv_1] {
       lassign [$inst getLocation] ix iy
-      list [expr {abs($ix - $root_x) + abs($iy - $root_y)}] $inst
+      list [expr {abs($ix - $or_x) + abs($iy - $or_y)}] $inst
     }]] {lindex $entry 1}]
   }
   set far 0
@@ -220,9 +261,9 @@ if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
     if {[llength $members] == 1} {
       lappend gates refused_far_repeated_$far sg13g2_buf_2 [list A [lindex $members 0]]
       lappend inputs refused_far_repeated_$far
-    } elseif {[llength $members] == 2} {
+    } else {
       if {[llength $inverters] == 0} {
-        utl::error FLW 1046 "no free sg13g2_inv_1 left beside [$root getName]"
+        utl::error FLW 1046 "no free sg13g2_inv_1 left beside [$or_spare getName]"
       }
       lappend gates refused_far_$far sg13g2_nand2_1 [list A [lindex $members 0] B [lindex $members 1]]
       lappend gates refused_far_repeated_$far sg13g2_buf_2 [list A refused_far_$far]
@@ -230,10 +271,8 @@ if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
       dict set preset refused_far_low_$far [lindex $inverters 0]
       set inverters [lrange $inverters 1 end]
       lappend inputs refused_far_low_$far
-    } else {
-      utl::error FLW 1047 "[llength $members] groups of REFUSED in $island, at most 2 are joined there"
     }
-    utl::info FLW 1048 "$island lies beyond the reach of [$root getName], so [join $members {, }] are joined there"
+    utl::info FLW 1048 "$island lies beyond the reach of [$or_spare getName], so [join $members {, }] are joined there"
     incr far
   }
   if {[llength $inputs] < 2 || [llength $inputs] > 4} {
@@ -245,6 +284,7 @@ if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
     }
     list $pin $input
   }]]
+  dict set preset refused_seen $or_spare
 }
 lappend gates status_refused_read_n sg13g2_nand4_1 [list A $start B $read_allowed C $status_address D refused_seen]
 lappend gates ack_rdata_4_next sg13g2_mux2_1 [list S status_refused_read_n A0 refused_seen A1 $data_old]
@@ -293,6 +333,68 @@ foreach {gate master pins} $gates {
   dict set places $gate [lrange [$best getLocation] 0 1]
   utl::info FLW 1038 [format "%s: %s %s, %.1f um from the middle of its inputs" $gate $master \
     [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# stacked gates beyond the reach
+# a nand or nor of the patch whose farthest load lies beyond the reach hands its loads to
+# the free buffer nearest to it, so that the long net is the buffer's
+if {[info exists reach]} {
+  set carried {}
+  foreach {gate master pins} $gates {
+    if {![regexp {^sg13g2_(nand|nor)[2-4]_} $master]} {
+      continue
+    }
+    set inst [lindex [dict keys [dict filter $chosen value $gate]] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_point $iterm] ox oy
+      }
+    }
+    set farthest 0
+    foreach {load load_master load_pins} $gates {
+      foreach {pin source} $load_pins {
+        if {$source eq $gate} {
+          set load_inst [lindex [dict keys [dict filter $chosen value $load]] 0]
+          lassign [pin_point [$load_inst findITerm $pin]] lx ly
+          set farthest [expr {max($farthest, abs($lx - $ox) + abs($ly - $oy))}]
+        }
+      }
+    }
+    if {$farthest > $reach} {
+      lappend carried $gate $inst $farthest
+    }
+  }
+  foreach {gate inst farthest} $carried {
+    lassign [$inst getLocation] gx gy
+    set best ""
+    set best_distance ""
+    if {[dict exists $free sg13g2_buf_2]} {
+      foreach candidate [dict get $free sg13g2_buf_2] {
+        if {[dict exists $chosen $candidate]} {
+          continue
+        }
+        lassign [$candidate getLocation] ix iy
+        set distance [expr {abs($ix - $gx) + abs($iy - $gy)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq "" || $best_distance > $reach} {
+      utl::error FLW 1062 "no free sg13g2_buf_2 within the reach of [$inst getName] for $gate"
+    }
+    set buffer ${gate}_repeated
+    set gates [concat {*}[lmap {name master pins} $gates {
+      list $name $master [concat {*}[lmap {pin source} $pins {
+        list $pin [expr {$source eq $gate ? $buffer : $source}]
+      }]]
+    }]]
+    lappend gates $buffer sg13g2_buf_2 [list A $gate]
+    dict set chosen $best $buffer
+    utl::info FLW 1063 [format "%s: its farthest load lies %.1f um away, so %s carries it" $gate \
+      [expr {$farthest / double($dbu)}] [$best getName]]
+  }
 }
 
 # nets whose pins change: the taps, the ties of the used spares, the new nets and the
