@@ -646,9 +646,9 @@ on release 1.1's extended-life revision as a stand-in start.
        farthest load lies beyond the reach, the OR included, is carried by
        its island's buffer, and the reach is about 110 um in a straight
        line.
-     - a trial of the ECO on a copy of the extended-life revision with the
-       NAND3 of spare_register_bank_1 taken, which must end without a miss,
-       to be run
+     - a trial of the ECO on the extended-life revision with the NAND3 of
+       spare_register_bank_1 taken, which must end without a miss (runs,
+       record extended-metal-fix-02)
 
 Outcome of the rows. M1: base 1.1 carries the islands, and the metal fix is
 made on it (runs, record metal-fix-01). M2: reach is taken in a straight
@@ -738,9 +738,20 @@ added and a tie net missing. The extended-life metal-fix revision leaves it
 out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
 on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10, M11
-(test generation for the faults left), M17 (the spacing itself), M19 and
-M21 are open. M19: a trial with the hold moved ahead of the end of the global
+(test generation for the faults left), M17 (the spacing itself) and M19
+are open. M19: a trial with the hold moved ahead of the end of the global
 router's session (runs, record eco-04) left 0 of 5,454 clock nets changed and
 no miss, and passed ``make eco-checks``, but gives a layout other than
 release 1.2's, so the fix waits for a release that signs both extended-life
-revisions off again.
+revisions off again. M21: with the NAND3 taken, the scripts of release 1.2
+put the OR in spare_register_bank_0 and left new nets of 170 and 188 um at
+0.907 and 0.999 ns, and ``make extended-metal-fix-checks`` failed (runs,
+record extended-metal-fix-02). The ECO now chooses the OR's spare first,
+measures the reach of 110 um from it, and carries every nand or nor of the
+patch with a load beyond the reach by a buffer. On the same case the OR takes
+spare_register_bank_0_nand3_0, the groups of spare_register_bank_1 are joined
+and carried to it, the worst new net reads 0.241 ns, and the checks, the
+equivalence proof and the scan flush pass. On the revision as it is, the
+changed ECO gives release 1.2's extended-life metal-fix layout bit for bit,
+and the metal-fix revision on the base is unchanged. No sign-off run was
+made on the trial.

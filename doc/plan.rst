@@ -888,9 +888,12 @@ configuration and hand-off views of its own:
   Metal4 and Via1 to Via3 the only masks that may change;
 - the extended-life metal-fix revision, the same metal-only change made on a
   copy of the extended-life revision's routed database and held to that
-  revision's limits. No stacked gate of the change drives more than 130 um
-  (Design review, rows M6 and M16): groups of REFUSED beyond that reach are
-  joined in their own island and carried by its buffer.
+  revision's limits. No stacked gate of the change drives a load more than
+  110 um away in a straight line (Design review, rows M6, M16 and M21). The
+  OR's spare is chosen first, groups of REFUSED beyond that reach from it are
+  joined in their own island and carried by its buffer, and any other nand
+  or nor of the change with a load beyond the reach is carried by the free
+  buffer nearest to it.
 
 The base and metal-fix revisions of release 1.2 are those of release 1.1, bit
 for bit. A change that needs a register was tried on a copy of the base with

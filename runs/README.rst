@@ -662,6 +662,30 @@ models, so every slack here is an estimate.
      - 0
      - not measured
      - `eco-04 <eco-04.rst>`__
+   * - emf-03b, trial of the extended-life metal-fix with a nand3 taken
+     - the metal-only ECO on eco-03's layout with the fixed reach (110 um from the OR) and spare_register_bank_1_nand3_0 taken; no sign-off, not in a release
+     - +0.739 (ECO's own)
+     - 0
+     - +0.053 (ECO's own, 60 ps)
+     - not run (38 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `extended-metal-fix-02 <extended-metal-fix-02.rst>`__
+   * - emf-03c, extended-life metal-fix on eco-03 with the fixed reach
+     - the metal-only ECO on eco-03's layout, reach 110 um from the OR; routed DEF b820ee14..., release-03's
+     - +0.739 (ECO's own)
+     - 0
+     - +0.053 (ECO's own, 60 ps)
+     - not run (37 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `extended-metal-fix-02 <extended-metal-fix-02.rst>`__
 
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
