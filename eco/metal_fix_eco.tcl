@@ -261,7 +261,7 @@ if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
     if {[llength $members] == 1} {
       lappend gates refused_far_repeated_$far sg13g2_buf_2 [list A [lindex $members 0]]
       lappend inputs refused_far_repeated_$far
-    } else {
+    } elseif {[llength $members] == 2} {
       if {[llength $inverters] == 0} {
         utl::error FLW 1046 "no free sg13g2_inv_1 left beside [$or_spare getName]"
       }
@@ -271,6 +271,8 @@ if {![info exists ::env(METAL_FIX_REACH)] || $::env(METAL_FIX_REACH) eq ""} {
       dict set preset refused_far_low_$far [lindex $inverters 0]
       set inverters [lrange $inverters 1 end]
       lappend inputs refused_far_low_$far
+    } else {
+      utl::error FLW 1047 "[llength $members] groups of REFUSED in $island, at most 2 are joined there"
     }
     utl::info FLW 1048 "$island lies beyond the reach of [$or_spare getName], so [join $members {, }] are joined there"
     incr far
