@@ -226,6 +226,13 @@ Run mf-repeat-2 chose the seven spares of the metal-fix revision, and its
 routed DEF is d5c2fd76c14514baf061c409fc68dcb92b8dd662cce2c25c17dbdc165f0f9534,
 the release's.
 
+The guard that stops the script on a far island of more than two groups,
+which the OR's choice now rules out, was put back after these runs (commit
+c853d54). With it, ``make extended-metal-fix-eco extended-metal-fix-checks
+metal-fix-eco metal-fix-checks`` in a build of its own, from copies of
+release-03's extended-life and base databases, again gave the routed DEFs
+b820ee14... and d5c2fd76..., with every check passing, in 420 s.
+
 Not run
 -------
 
