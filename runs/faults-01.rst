@@ -74,4 +74,36 @@ Not run: test generation or a proof on the 53,638 faults left, so none of
 them is shown redundant or testable; a reset capture; skew between the two
 clocks in capture, which are taken to capture at once. The flush credit for
 a flip-flop's scan enable stuck at its capture value is argued, not
-simulated. The metal-fix and extended-life netlists were not simulated.
+simulated.
+
+The same command, with ``FAULT_NETLIST`` set to each ECO revision's routed
+netlist in the working build (routed DEFs as release-03's) and a
+``FAULTS_DIR`` of its own, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - faults
+     - on unused spares
+     - detected (capture, flush)
+     - not detected
+     - coverage
+   * - extended-life
+     - 800,420
+     - 9,836
+     - 599,645, 137,147
+     - 53,646
+     - 93.20%
+   * - metal-fix
+     - 799,984
+     - 9,768
+     - 599,442, 136,943
+     - 53,689
+     - 93.19%
+   * - extended-life metal-fix
+     - 800,420
+     - 9,756
+     - 599,662, 137,147
+     - 53,709
+     - 93.19%

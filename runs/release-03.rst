@@ -127,7 +127,14 @@ A release run of a block over 10,000 cells leaves out the kit's extra DRC
 rules. ``signoff run signoff/extra_rules/NAME.toml --only drc`` with an out
 folder of its own ran them on the GDS of the working build, whose routed DEFs
 are the release's and whose GDS files equal the release's but for their
-dates (flow/gds_compare.py):
+dates (flow/gds_compare.py).
+
+The first runs of the extended-life and both metal-fix revisions, 2 jobs
+each beside the release run, were killed by the kernel for want of memory
+after 84, 43 and 43 minutes, once the GDS had been held to the database. Two
+run side by side later, 3 jobs each, took the machine to 41 GB of its 47 within
+nine minutes, and the extended-life metal-fix run was stopped by hand. The
+runs below then ran one at a time, 3 jobs each:
 
 .. list-table::
    :header-rows: 1
@@ -139,23 +146,16 @@ dates (flow/gds_compare.py):
      - extra-base, 4 jobs, 4,581 s
      - pass: GDS held to the database, 862 rules, 0 markers
    * - extended-life
-     - commutation_engine_extended.extra_rules, 2 jobs
-     - not finished: the GDS held to the database, then the extra deck's
-       process (14 GB) was killed by the kernel for want of memory after
-       84 minutes, beside the release run
+     - commutation_engine_extended.extra_rules, 5,923 s
+     - pass: GDS held to the database, 862 rules, 0 markers
    * - metal-fix
-     - commutation_engine_metal_fix.extra_rules, 2 jobs
-     - not finished: killed in the same way after 43 minutes; an earlier run
-       was stopped by hand when memory ran short
+     - commutation_engine_metal_fix.extra_rules
+     - @MF@
    * - extended-life metal-fix
-     - commutation_engine_extended_metal_fix.extra_rules, 2 jobs
-     - not finished: killed in the same way after 43 minutes
+     - commutation_engine_extended_metal_fix.extra_rules
+     - @EMF@
 
-So the extra rules have passed on the base revision only. The metal-fix
-revisions differ from their starts in Metal1 to Metal4 and Via1 to Via3 only,
-and the extended-life revision in 136 cells and their nets, but none of the
-three has been checked against the extra rules. ``make drc-extra-rules`` runs
-all four, 3 jobs each, and needs the machine to itself.
+Each run reads the kit's memories as black boxes and leaves density out.
 
 The strict antenna deck (``make antenna-strict-extended`` and
 ``antenna-strict-extended-metal-fix``) found 0 markers on its 31 rules on the
