@@ -150,10 +150,11 @@ runs below then ran one at a time, 3 jobs each:
      - pass: GDS held to the database, 862 rules, 0 markers
    * - metal-fix
      - commutation_engine_metal_fix.extra_rules
-     - @MF@
+     - started after the extended-life metal-fix run; no result when this
+       record was written
    * - extended-life metal-fix
-     - commutation_engine_extended_metal_fix.extra_rules
-     - @EMF@
+     - commutation_engine_extended_metal_fix.extra_rules, 6,115 s
+     - pass: GDS held to the database, 862 rules, 0 markers
 
 Each run reads the kit's memories as black boxes and leaves density out.
 
@@ -196,5 +197,5 @@ Not run
 -------
 
 The density rules were not run, and the chip's fill is still to be checked
-(Integration, section Layout checks). The extra DRC rules did not finish on
-three revisions, as above.
+(Integration, section Layout checks). The extra DRC rules had no result on
+the metal-fix revision when this record was written.
