@@ -149,14 +149,19 @@ runs below then ran one at a time, 3 jobs each:
      - commutation_engine_extended.extra_rules, 5,923 s
      - pass: GDS held to the database, 862 rules, 0 markers
    * - metal-fix
-     - commutation_engine_metal_fix.extra_rules
-     - started after the extended-life metal-fix run; no result when this
-       record was written
+     - commutation_engine_metal_fix.extra_rules, 5,639 s
+     - pass: GDS held to the database, 862 rules, 0 markers
    * - extended-life metal-fix
      - commutation_engine_extended_metal_fix.extra_rules, 6,115 s
      - pass: GDS held to the database, 862 rules, 0 markers
 
-Each run reads the kit's memories as black boxes and leaves density out.
+So the extra rules pass on all four revisions. Each run reads the kit's
+memories as black boxes and leaves density out. The summary line of each run
+reads, for example::
+
+    PASS  drc          3 of 3 items passed, 6109 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+            note: density was not checked
 
 The strict antenna deck (``make antenna-strict-extended`` and
 ``antenna-strict-extended-metal-fix``) found 0 markers on its 31 rules on the
@@ -197,5 +202,4 @@ Not run
 -------
 
 The density rules were not run, and the chip's fill is still to be checked
-(Integration, section Layout checks). The extra DRC rules had no result on
-the metal-fix revision when this record was written.
+(Integration, section Layout checks).
