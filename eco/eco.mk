@@ -60,6 +60,7 @@ eco-checks: $(ECO_DIR)/6_final.def $(ECO_SDC)
 	$(PYTHON) eco/check_constraints.py --base constraints/func.sdc constraints/shift.sdc --revision $(ECO_SDC)
 	$(PYTHON) eco/check_revision.py --start $(ECO_BASE_DIR)/6_final.def --revision $(ECO_DIR)/6_final.def \
 	  $(addprefix --lef ,$(ECO_LEFS))
+	$(PYTHON) eco/check_rule_spacing.py --def $(ECO_DIR)/6_final.def --lef $(ECO_TECH_LEF)
 	@test -f $(ECO_DIR)/eco_misses.txt || { echo "eco-checks: no record of misses"; exit 1; }
 	@if [ -s $(ECO_DIR)/eco_misses.txt ]; then echo "eco-checks: misses"; cat $(ECO_DIR)/eco_misses.txt; exit 1; fi
 	@echo "eco-checks: no misses in transition, hold, setup, clock wiring, router or antennas"

@@ -172,7 +172,20 @@ if {[llength $spare_cells] > 0} {
   set_dont_touch [lmap name [dict keys $spare_nets] {sta::db_net_to_sta [$block findNet $name]}]
 }
 set shared [llength [lsearch -all [dict values $spare_nets] shared]]
-set held_nets [dict keys $clock_wiring]
+
+# clock nets with the tree's non-default rule stay ordinary nets, since special wiring
+# carries no rule and the router would then keep only the layer's spacing from them; a
+# change that moves one of them is a miss below, as for any clock net
+set held_nets {}
+set rule_nets 0
+foreach name [dict keys $clock_wiring] {
+  if {[[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+    incr rule_nets
+  } else {
+    lappend held_nets $name
+  }
+}
+utl::info FLW 1016 "$rule_nets clock nets with a non-default rule routed around by that rule"
 dict for {name kind} $spare_nets {
   if {$kind eq "own"} {
     lappend held_nets $name
@@ -1073,8 +1086,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # held before the global router's session ends, so that its rip-up leaves their wires alone
   hold_wiring $held_nets
+  global_route -end_incremental
   detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
   release_wiring
   filler_placement [dict keys $fillers]

@@ -77,6 +77,7 @@ metal-fix-checks: $(METAL_FIX_ECO_DIR)/6_final.def
 	$(PYTHON) eco/check_metal_fix.py --start $(METAL_FIX_BASE_DIR)/6_final.def \
 	  --revision $(METAL_FIX_ECO_DIR)/6_final.def $(addprefix --lef ,$(METAL_FIX_LEFS)) \
 	  --report $(METAL_FIX_ECO_DIR)/check_metal_fix.txt
+	$(PYTHON) eco/check_rule_spacing.py --def $(METAL_FIX_ECO_DIR)/6_final.def --lef $(ECO_TECH_LEF)
 	@test -f $(METAL_FIX_ECO_DIR)/metal_fix_misses.txt || { echo "metal-fix-checks: no record of misses"; exit 1; }
 	@if [ -s $(METAL_FIX_ECO_DIR)/metal_fix_misses.txt ]; then \
 	  echo "metal-fix-checks: misses"; cat $(METAL_FIX_ECO_DIR)/metal_fix_misses.txt; exit 1; fi
