@@ -708,3 +708,57 @@ tracks are over on 63 gcell edges:
 .. image:: placed_layout.png
 
 .. image:: placed_congestion.png
+
+CI runs
+-------
+
+CI runs ``make ci`` in a clean clone. On commit 528e3a5 it passed its 33 steps
+in 22 minutes, beside two partial sign-off runs. The check of the clock rule's
+spacing brought its tests in as a 34th step (``rule-spacing-test``). On commits
+0a8207b and 34b8025 CI passed all 34 steps with 0 failures, in 1,623 s and
+1,642 s (about 27 minutes), while a DRC run shared the machine. Each of these
+runs stayed within the 30-minute aim.
+
+Counts of nets over 0.8 ns
+--------------------------
+
+Two counts of base nets over 0.8 ns differ, 8 on route-13 from the flow's
+figures and 46 in eco-01, because they read different parasitics. On base 1.1
+the same script, database, slow Liberty and SDC counted 11 on the flow's
+extraction at nominal RC (``make run-figures``) and 45 on sign-off's
+slow-corner parasitics, which take the capacitance 1.12 times (``make
+run-figures-signoff``, on the parasitics of rec-base). The extended-life ECO
+counted the same 45 at its start (eco-02). Long nets behind weak drivers sit
+just under 0.8 ns at nominal RC and cross it at maximum RC. The ECO's count is
+the one that sign-off's limit follows.
+
+Closed items
+------------
+
+These items have closed since the first sign-off:
+
+- The hand-off views take sign-off's parasitics and time within 2 ps of it
+  (handoff-01, release-02, and for all four revisions of release 1.2,
+  release-03).
+- The strict antenna deck found no marker on either revision of release 1.0
+  (antenna-01), on any of release 1.1's three (release-02) or on the two new
+  layouts of release 1.2 (release-03).
+- The kit's extra DRC rules found no marker on the base revision (drc-01,
+  release-03) nor on the other three revisions of release 1.2 (release-03).
+- The extended-life ECO no longer moves clock wiring (eco-03).
+- ``make eco-checks`` fails on the ECO's misses. With the check
+  ``spare_wiring`` of eco/check_revision.py it also fails on any change to the
+  wiring of a net of spares alone. It passes on release 1.2's extended-life
+  DEF (16f9df42..., 550 nets, 10,489 shapes) and fails on release 1.1's
+  (be53edfe...) on the two ties that its router had rerouted (Design review,
+  row M20).
+- After release 1.2, the metal-fix ECO with a reach chooses the OR's spare
+  first and measures the reach of 110 um from it (Design review, row M21,
+  record extended-metal-fix-02). It makes release 1.2's extended-life
+  metal-fix and metal-fix revisions again bit for bit, and ends without a miss
+  where the release's scripts left two nets over 0.8 ns.
+
+The extended-life revision's own locked limits now state its hold uncertainty
+and transition limit, and sign-off judges them. eco/check_constraints.py still
+holds that revision's constraints to differ from the base's only in those two
+figures.
