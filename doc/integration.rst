@@ -322,6 +322,133 @@ views of each corner pass these checks in OpenSTA:
 - every driver with a load has parasitics in the SPEF,
 - both SDCs read on the netlist without a warning.
 
+Build targets
+-------------
+
+Every result goes to build/, which is never committed. A stage is redone only
+when the content of its inputs changes. Python must import pytest. Where the
+first ``python3`` on the path cannot, make is given one that can, as in ``make
+release PYTHON=/usr/bin/python3``, and .ci/run installs Debian's python3-pytest
+and does so itself.
+
+``make ci`` runs RTL lint, the testbench with its mutants and coverage under
+``signoff run --only lock,design,bench,mutants,coverage``, the model's unit
+tests and the 16-lane testbench, the proofs of the two surviving mutants, the
+four-state check after reset, the tests of both ECOs' checks, of the
+rule-spacing check and of the fault simulator, the hand-off's and the strict
+antenna check's scripts on bad inputs, synthesis, the flow to GDS, the scan
+flush through all 17 chains, ``signoff run --early`` on the placed DEF, the
+floorplan check, and equivalence of the flow's last netlist with the RTL. It
+then makes the extended-life revision by its ECO, with its own checks and the
+equivalence of its netlist. For the metal-fix revision it builds the patched
+sources, runs the testbench, which must pass on the patched RTL and fail on
+the base RTL, the four-state check and synthesis, makes the metal-only ECO
+with its checks, proves the routed netlist equal to the patched RTL and runs
+the scan flush through it. The extended-life metal-fix revision gets its ECO,
+checks, proof and scan flush. Every step runs even after a failure, and the
+run closes with a line ``N passed, N failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``synth``, ``place``, ``cts``, ``route``, ``final``
+     - the flow up to each stage
+   * - ``run-figures``
+     - slack, hold margins and transition counts of the routed design at each
+       corner, on the flow's extraction at nominal RC
+   * - ``run-figures-signoff``
+     - the same figures on sign-off's parasitics
+   * - ``layout-images``, ``routed-image``
+     - the layout pictures in runs/
+   * - ``equivalence-flow``
+     - equivalence of the flow's last netlist with the RTL
+   * - ``antenna-strict``
+     - the kit's antenna deck without its diode credit, on the GDS of each
+       revision, about an hour each. ``antenna-strict-base``,
+       ``-extended``, ``-metal-fix`` and ``-extended-metal-fix`` run a single
+       revision.
+   * - ``drc-extra-rules``
+     - the kit's extra DRC rules on each revision's GDS, one run after another
+       with 3 jobs, each about 100 minutes and up to about 25 GB, so the
+       machine must be free of other large runs
+   * - ``handoff``
+     - the hand-off views of the four revisions from sign-off's parasitics
+       (section Hand-off views)
+   * - ``preflight``
+     - looks for every command, Python with pytest, the flow, the kit, the
+       four configurations and the targets that a rebuild needs, so that a
+       missing one stops it at once
+   * - ``signoff``
+     - ``preflight``, then a rebuild of the design from a clean checkout, the
+       project's own checks, the three ECOs and the whole sign-off of the four
+       revisions
+   * - ``release``
+     - the same as ``signoff``, with the release bars
+   * - ``metal-fix-source``, ``metal-fix-bench``, ``metal-fix-bench-base``
+     - the patched copy of the sources, the patched testbench on the patched
+       RTL, and its new run on the base RTL, which must fail on REFUSED_SEEN
+   * - ``metal-fix-xcheck``, ``metal-fix-synth``, ``metal-fix-equivalence``,
+       ``metal-fix-eco``, ``metal-fix-checks``,
+       ``metal-fix-equivalence-eco``, ``metal-fix-scan-flush``
+     - the other steps of the metal-fix revision
+   * - ``extended-metal-fix-eco``, ``extended-metal-fix-checks``,
+       ``extended-metal-fix-equivalence-eco``,
+       ``extended-metal-fix-scan-flush``
+     - the steps of the extended-life metal-fix revision
+   * - ``rule-spacing``
+     - checks that no other net comes nearer to a wire of the clock tree's
+       non-default rule than the rule's spacing, on the extended-life
+       revision's DEF or the one in ``RULE_SPACING_DEF`` (against
+       ``RULE_SPACING_START`` if given). It fails on release 1.2's
+       extended-life revisions.
+   * - ``fault-coverage``
+     - simulates the routed base's stuck-at pin faults in full-scan capture
+       with 1,048,576 random patterns, in about 4 minutes (record faults-01)
+   * - ``spare-register-trial``
+     - the spare-register trial on a copy of the base, about 4 minutes (record
+       spare-register-01), which is not a revision and not in CI
+
+flow/gds_compare.py compares two GDS files with their dates left out, since
+each build writes its own.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - rtl/
+     - SystemVerilog RTL, one module per file
+   * - tb/
+     - the self-checking top-level testbench, the four-state check after
+       reset and the scan flush bench
+   * - model/
+     - the reference model in Python, which writes tests/cases/
+   * - tests/
+     - generated test cases and the lane-count test
+   * - constraints/
+     - SDC for the functional and shift modes
+   * - flow/
+     - OpenROAD-flow-scripts configuration and hooks: floorplan, pins, grid,
+       scan, placement, clock tree, pictures and the floorplan check
+   * - tools/
+     - synthesis, equivalence and simulation recipes for the tools in use
+   * - eco/
+     - the ECO scripts, patches and checks of the extended-life and metal-fix
+       revisions and of the spare-register trial
+   * - handoff/
+     - the recipes and checks of the hand-off views
+   * - signoff/
+     - the sign-off configuration of each revision, the specification's
+       locked limits, and under extra_rules/ each revision's configuration
+       with the kit's extra DRC rules
+   * - runs/
+     - the runs table, run records and layout pictures
+
 Revisions
 ---------
 
