@@ -6,7 +6,7 @@ The coil commutation engine is delivered as one hard block,
 measured outline is in the LEF view). Its two wide valid/ready ports face the
 coil-drive link on the south edge, and the update strobe, the register ring,
 the clocks, the resets and the test pins enter on the west edge. It comes in
-two revisions, standard and extended-life, with the same outline, pins and
+four revisions (section Revisions), all with the same outline, pins and
 supply pins. Port behaviour is specified in Interface and the implementation
 in Plan.
 
@@ -191,20 +191,23 @@ the block and of the chip add. The block's share is measured from its
 TopMetal1 pins to the cells and macros, and the figure of each routed pass is
 in runs/. The chip must keep its own drop, from its supply pads to the block's
 TopMetal1 pins, within 3% less the block's figure, so that the two together
-stay within 3%. In release-01 the block's worst rail dropped 1.89 mV (0.16%)
-in both revisions, which leaves the chip 2.84%.
+stay within 3%. In release-03 the block's worst rail dropped 4.20 mV (0.35%)
+in the base and metal-fix revisions and 4.19 mV in the two extended-life
+revisions, which leaves the chip 2.65%. Sign-off's locked limits give the
+block the whole 3%, so the split is for the chip to keep.
 
 Layout checks
 -------------
 
 Each revision's GDS, with the memories' layouts merged in, passed sign-off's
-LVS and its DRC with the kit's main rules in release-01; the memories are
+LVS and its DRC with the kit's main rules in release-03. The memories are
 black boxes to both decks. The router's and sign-off's antenna checks pass,
-and the kit's antenna deck made strict (``make antenna-strict``: a diode that
-only a higher metal joins earns no credit) found no marker on either
-revision (run antenna-01). The kit's extra
-DRC rules found no marker on the base revision (run drc-01); they have not been
-run on the extended-life revision.
+and the kit's antenna deck made strict (``make antenna-strict``, in which a
+diode that only a higher metal joins earns no credit) found no marker on any
+revision (runs antenna-01, release-02 and release-03). A release run of a
+block of this size leaves out the kit's extra DRC rules. Run on each GDS on
+its own, they found no marker on any of the four revisions of release 1.2
+(run release-03).
 
 The block carries no metal fill, and its density has not been checked. Fill
 and the density rules are left to the chip: the kit's fill script fills
