@@ -584,9 +584,11 @@ on release 1.1's extended-life revision as a stand-in start.
      - two attempts in the ECO (runs, record eco-03): blockages around the
        wires left 1,242 shorts with the held nets' own wires, and the grown
        shapes as the held nets' own special wires left 16 violations with
-       their vias and the supply straps; neither is in the revision; ``make
-       rule-spacing``, which fails on the present revision and passes on the
-       base and on release 1.1's revision (outcome below)
+       their vias and the supply straps; neither is in the revision. A third
+       (runs, record eco-05) leaves the 89 nets with the rule unheld, as
+       ordinary nets that carry it, and holds the rest: the spacing check
+       passes on both extended-life revisions and runs in ``make
+       eco-checks`` and ``make metal-fix-checks`` (outcome below)
    * - M18
      - A held clock wire takes the only free track beside a new buffer's pin.
        The router may not move it, so it leaves a short or a spacing
@@ -615,7 +617,7 @@ on release 1.1's extended-life revision as a stand-in start.
        session, so that it skips them and takes nothing off their wiring.
      - ``make eco`` with the hold moved, which must leave 0 of 5,454 clock
        nets changed and pass ``make eco-checks``; run as a trial (runs,
-       record eco-04), not yet in a release
+       record eco-04), and in the ECO since record eco-05
    * - M20
      - The ECO now also holds the islands' ties, but no check looks at their
        wiring, since the spare check compares pins only. In release 1.1's
@@ -725,7 +727,15 @@ base. 38 of the wire pieces face a clock wire at 0.215 or 0.220 um, beside
 19 clock nets, 533 um of it beside ``memory_clock_tap_836911``, as the row
 states. The extended-life metal-fix revision has the same shapes and adds
 none. The base, the metal-fix revision and release 1.1's extended-life
-revision pass. The fault itself stays open. M20: eco/check_revision.py has a check
+revision pass. A third attempt keeps the 89 nets with the rule out of the
+held set, as ordinary nets that carry the rule while the changes route, so
+that the router keeps the rule's spacing from them; the other clock nets
+and the ties stay held, and each clock net is still compared with the base
+shape for shape. The remade extended-life revision (routed DEF 64875994...)
+has 0 of 5,454 clock nets changed and no shape nearer than the rule's
+spacing, and so has the extended-life metal-fix revision made on it (runs,
+records eco-05 and extended-metal-fix-03). ``make eco-checks`` and ``make
+metal-fix-checks`` run the spacing check. M20: eco/check_revision.py has a check
 ``spare_wiring``, which ``make eco-checks`` runs, and which compares every
 net of spares alone with the start shape for shape. Run with ``make
 eco-checks`` in the working build on release 1.2's extended-life DEF
@@ -737,13 +747,12 @@ the spare check passes there. Its tests fail on a tie wire moved, a tie via
 added and a tie net missing. The extended-life metal-fix revision leaves it
 out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
-on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10, M11
-(test generation for the faults left), M17 (the spacing itself) and M19
-are open. M19: a trial with the hold moved ahead of the end of the global
-router's session (runs, record eco-04) left 0 of 5,454 clock nets changed and
-no miss, and passed ``make eco-checks``, but gives a layout other than
-release 1.2's, so the fix waits for a release that signs both extended-life
-revisions off again. M21: with the NAND3 taken, the scripts of release 1.2
+on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10 and
+M11 (test generation for the faults left) are open. M19: a trial with the
+hold moved ahead of the end of the global router's session (runs, record
+eco-04) left 0 of 5,454 clock nets changed and no miss, and passed ``make
+eco-checks``. The ECO holds the nets there since record eco-05, whose run
+made the same change with the rule's nets unheld. M21: with the NAND3 taken, the scripts of release 1.2
 put the OR in spare_register_bank_0 and left new nets of 170 and 188 um at
 0.907 and 0.999 ns, and ``make extended-metal-fix-checks`` failed (runs,
 record extended-metal-fix-02). The ECO now chooses the OR's spare first,

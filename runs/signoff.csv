@@ -24,11 +24,11 @@ commutation_engine_extended,core_area_um2,8.87341e+06
 commutation_engine_extended,die_area_um2,9.0068e+06
 commutation_engine_extended,excepted_endpoints,2028
 commutation_engine_extended,exceptions,16
-commutation_engine_extended,hold_slack_ns,0.052815
+commutation_engine_extended,hold_slack_ns,0.053748
 commutation_engine_extended,latency_at_16_lanes_cycles,498.5
 commutation_engine_extended,max_delays_ns,98
 commutation_engine_extended,period_ns,8
-commutation_engine_extended,power_mw,140.165
+commutation_engine_extended,power_mw,140.142
 commutation_engine_extended,setup_slack_ns,0.740836
 commutation_engine_extended,synth_cells,91250
 commutation_engine_extended,timed_endpoints,59457
@@ -41,11 +41,11 @@ commutation_engine_extended_metal_fix,core_area_um2,8.87341e+06
 commutation_engine_extended_metal_fix,die_area_um2,9.0068e+06
 commutation_engine_extended_metal_fix,excepted_endpoints,2028
 commutation_engine_extended_metal_fix,exceptions,16
-commutation_engine_extended_metal_fix,hold_slack_ns,0.052815
+commutation_engine_extended_metal_fix,hold_slack_ns,0.052995
 commutation_engine_extended_metal_fix,latency_at_16_lanes_cycles,498.5
 commutation_engine_extended_metal_fix,max_delays_ns,98
 commutation_engine_extended_metal_fix,period_ns,8
-commutation_engine_extended_metal_fix,power_mw,140.166
+commutation_engine_extended_metal_fix,power_mw,140.143
 commutation_engine_extended_metal_fix,setup_slack_ns,0.740836
 commutation_engine_extended_metal_fix,synth_cells,91208
 commutation_engine_extended_metal_fix,timed_endpoints,59457
