@@ -686,6 +686,30 @@ models, so every slack here is an estimate.
      - 0
      - not measured
      - `extended-metal-fix-02 <extended-metal-fix-02.rst>`__
+   * - eco-05, extended-life revision with the tree's rule kept
+     - the timing ECO on spares-01e with the 89 nets of the rule unheld and the hold before global routing ends; rec-ext3 (every check but drc and lvs); routed DEF 64875994...
+     - +0.741 (sign-off)
+     - 0
+     - +0.054 (sign-off, 60 ps)
+     - 129 before rip-up, on 72 nets
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `eco-05 <eco-05.rst>`__
+   * - emf-04, extended-life metal-fix on eco-05
+     - the metal-only ECO on eco-05's layout, reach 110 um from the OR; rec-emf3 (every check but drc and lvs); routed DEF e8d8b222...
+     - +0.741 (sign-off)
+     - 0
+     - +0.053 (sign-off, 60 ps)
+     - not run (37 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `extended-metal-fix-03 <extended-metal-fix-03.rst>`__
 
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later

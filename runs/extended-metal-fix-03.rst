@@ -1,11 +1,11 @@
 extended-metal-fix-03: the metal fix on the remade extended-life revision
 =========================================================================
 
-``make extended-metal-fix-checks`` made the extended-life metal-fix revision
-on a copy of the extended-life revision of record eco-05 (routed DEF
-64875994...), with the scripts of record extended-metal-fix-02 and the reach
-of 110 um measured from the OR, and ran its checks, the spacing check among
-them. ``make extended-metal-fix-equivalence-eco`` and ``make
+In run emf-04, ``make extended-metal-fix-checks`` made the extended-life
+metal-fix revision on a copy of the extended-life revision of record eco-05
+(routed DEF 64875994...), with the scripts of record extended-metal-fix-02 and
+the reach of 110 um measured from the OR, and ran its checks, the spacing
+check among them. ``make extended-metal-fix-equivalence-eco`` and ``make
 extended-metal-fix-scan-flush`` followed in the same build.
 
 The ECO made the ten choices of release 1.2. The OR of REFUSED took
@@ -60,7 +60,7 @@ uncertainty 60 ps):
 
    * - figure
      - emf-03c (release 1.2)
-     - this run
+     - emf-04
    * - spares used, changed nets (new)
      - 10, 37 (10)
      - 10, 37 (10)
