@@ -710,6 +710,54 @@ models, so every slack here is an estimate.
      - 0
      - not measured
      - `extended-metal-fix-03 <extended-metal-fix-03.rst>`__
+   * - release-04, base
+     - make release on a clean clone of commit 000c4f6, flow to GDS: SIGNOFF PASS (release); routed DEF eea039fe..., release-03's
+     - +0.740 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - not run (same DEF as release-02)
+     - 0
+     - 1.993
+     - 120,020
+     - as release-02
+     - as release-02
+     - `release-04 <release-04.rst>`__
+   * - release-04, extended-life
+     - the same command, ECO with the tree's rule kept and release run of the revision: SIGNOFF PASS (release); routed DEF 64875994..., eco-05's
+     - +0.741 (sign-off)
+     - 0
+     - +0.054 (sign-off, 60 ps)
+     - 129 before rip-up, on 72 nets
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `release-04 <release-04.rst>`__
+   * - release-04, metal-fix
+     - the same command, metal-only ECO and release run of the revision: SIGNOFF PASS (release); routed DEF d5c2fd76..., release-03's
+     - +0.740 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - not run (32 nets routed alone)
+     - 0
+     - 1.993
+     - 120,020
+     - as the base
+     - as release-02
+     - `release-04 <release-04.rst>`__
+   * - release-04, extended-life metal-fix
+     - the same command, metal-only ECO on the extended-life layout and release run of the revision: SIGNOFF PASS (release); routed DEF e8d8b222..., emf-04's
+     - +0.741 (sign-off)
+     - 0
+     - +0.053 (sign-off, 60 ps)
+     - not run (37 nets routed alone)
+     - 0
+     - 1.996
+     - 120,129
+     - 0
+     - not measured
+     - `release-04 <release-04.rst>`__
 
 Base 1.1 was built five times while spares-01 was made (spares-01a to
 spares-01e); the rows above are the last build, whose routed DEF every later
@@ -740,8 +788,10 @@ CI runs ``make ci`` in a clean clone. On commit 528e3a5 it passed its 33 steps
 in 22 minutes, beside two partial sign-off runs. The check of the clock rule's
 spacing brought its tests in as a 34th step (``rule-spacing-test``). On commits
 0a8207b and 34b8025 CI passed all 34 steps with 0 failures, in 1,623 s and
-1,642 s (about 27 minutes), while a DRC run shared the machine. Each of these
-runs stayed within the 30-minute aim.
+1,642 s (about 27 minutes), while a DRC run shared the machine. On commit
+0357578, whose eco-checks and metal-fix-checks steps run the spacing check,
+it passed all 34 steps in 1,637 s beside the release run of release 1.3. Each
+of these runs stayed within the 30-minute aim.
 
 Counts of nets over 0.8 ns
 --------------------------
