@@ -191,7 +191,7 @@ the block and of the chip add. The block's share is measured from its
 TopMetal1 pins to the cells and macros, and the figure of each routed pass is
 in runs/. The chip must keep its own drop, from its supply pads to the block's
 TopMetal1 pins, within 3% less the block's figure, so that the two together
-stay within 3%. In release-03 the block's worst rail dropped 4.20 mV (0.35%)
+stay within 3%. In release-04 the block's worst rail dropped 4.20 mV (0.35%)
 in the base and metal-fix revisions and 4.19 mV in the two extended-life
 revisions, which leaves the chip 2.65%. Sign-off's locked limits give the
 block the whole 3%, so the split is for the chip to keep.
@@ -200,14 +200,16 @@ Layout checks
 -------------
 
 Each revision's GDS, with the memories' layouts merged in, passed sign-off's
-LVS and its DRC with the kit's main rules in release-03. The memories are
+LVS and its DRC with the kit's main rules in release-04. The memories are
 black boxes to both decks. The router's and sign-off's antenna checks pass,
 and the kit's antenna deck made strict (``make antenna-strict``, in which a
 diode that only a higher metal joins earns no credit) found no marker on any
 revision (runs antenna-01, release-02 and release-03). A release run of a
 block of this size leaves out the kit's extra DRC rules. Run on each GDS on
 its own, they found no marker on any of the four revisions of release 1.2
-(run release-03).
+(run release-03). In release 1.3 the base and metal-fix layouts are release
+1.2's; for the two remade extended-life layouts, the record of run
+release-04 gives the state of these runs.
 
 The block carries no metal fill, and its density has not been checked. Fill
 and the density rules are left to the chip: the kit's fill script fills
@@ -405,7 +407,8 @@ run closes with a line ``N passed, N failed``.
        non-default rule than the rule's spacing, on the extended-life
        revision's DEF or the one in ``RULE_SPACING_DEF`` (against
        ``RULE_SPACING_START`` if given). It fails on release 1.2's
-       extended-life revisions.
+       extended-life revisions and passes on release 1.3's. ``eco-checks``
+       and ``metal-fix-checks`` run the same check.
    * - ``fault-coverage``
      - simulates the routed base's stuck-at pin faults in full-scan capture
        with 1,048,576 random patterns, in about 4 minutes (record faults-01)

@@ -194,6 +194,5 @@ Not run
 - The extra DRC rules and the strict antenna deck on the extended-life
   revision, and the extra rules on the extended-life metal-fix revision,
   had not ended when this record was written. The strict antenna deck found
-  0 markers on 31 rules on the extended-life metal-fix GDS (2,686 s), in a
-  run before the release run on the working build's GDS, which equals the
-  release's.
+  0 markers on 31 rules on the extended-life metal-fix GDS (2,686 s), run
+  on the working build's GDS, which equals the release's.
