@@ -147,8 +147,11 @@ rules and 0 markers each, and 0 markers of the strict antenna deck
 The first run on the extended-life GDS, 3 jobs, was killed by the kernel
 for want of memory after 4,144 s, with 2 of its 3 items passed, while the
 release run's sign-off of the base shared the machine; a second, 2 jobs,
-was killed after 2,796 s during the extended-life release run. Each had its
-OOM score raised so that the kernel would end it first. A first strict
+was killed after 2,796 s during the extended-life release run, and a third,
+2 jobs, after 2,735 s, once the extended-life metal-fix run, a strict
+antenna run and the hand-off had started beside it. Each was killed in its
+last item, the largest of the extra rules' decks, which held 12 GB. Each
+run had its OOM score raised so that the kernel would end it first. A first strict
 antenna run on the extended-life GDS was killed in the same way after
 2,065 s.
 
