@@ -155,9 +155,12 @@ run had its OOM score raised so that the kernel would end it first. A first stri
 antenna run on the extended-life GDS was killed in the same way after
 2,065 s.
 
-After the release run, the extra rules run on both extended-life GDS files,
-2 jobs each, side by side, and the strict antenna deck on the extended-life
-GDS. Their results are not yet in this record.
+After the release run, the strict antenna deck (``make
+antenna-strict-extended``) found 0 markers on its 31 rules on the
+extended-life GDS, in 2,580 s on one thread, and 0 on the extended-life
+metal-fix GDS, in 2,686 s (a run on the working build's GDS, which equals
+the release's). The extra rules then ran on both extended-life GDS files, 2
+jobs each, side by side; their results are not yet in this record.
 
 Hand-off
 --------
@@ -194,8 +197,5 @@ Not run
 - Density rules, on any revision; fill and density are left to the chip.
 - The extra DRC rules and the strict antenna deck on the base and the
   metal-fix revision in this release, since their layouts are release 1.2's.
-- The extra DRC rules and the strict antenna deck on the extended-life
-  revision, and the extra rules on the extended-life metal-fix revision,
-  had not ended when this record was written. The strict antenna deck found
-  0 markers on 31 rules on the extended-life metal-fix GDS (2,686 s), run
-  on the working build's GDS, which equals the release's.
+- The extra DRC rules on the two extended-life revisions had not ended
+  when this record was written.
