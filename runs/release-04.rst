@@ -160,7 +160,9 @@ antenna-strict-extended``) found 0 markers on its 31 rules on the
 extended-life GDS, in 2,580 s on one thread, and 0 on the extended-life
 metal-fix GDS, in 2,686 s (a run on the working build's GDS, which equals
 the release's). The extra rules then ran on both extended-life GDS files, 2
-jobs each, side by side; their results are not yet in this record.
+jobs each, side by side, from 01:03 and 01:46. Both were still in their
+largest deck at 02:38 and were stopped then, so the extra rules have no
+result on either remade extended-life layout in this release.
 
 Hand-off
 --------
@@ -197,5 +199,5 @@ Not run
 - Density rules, on any revision; fill and density are left to the chip.
 - The extra DRC rules and the strict antenna deck on the base and the
   metal-fix revision in this release, since their layouts are release 1.2's.
-- The extra DRC rules on the two extended-life revisions had not ended
-  when this record was written.
+- The extra DRC rules on the two remade extended-life layouts: four runs
+  were killed for want of memory or stopped before their last deck ended.
