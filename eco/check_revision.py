@@ -251,12 +251,33 @@ def changes(base, eco, ignored):
     return old, new, added, removed, resized, moved
 
 
+def connections(design):
+    found = {}
+    for net, members in design["net_pins"].items():
+        for cell, pin in members:
+            if cell != "PIN":
+                found[(cell, pin)] = net
+    return found
+
+
+# instances kept in both whose pins join another net, or lose or gain one: a load moved
+# behind a new buffer, or a spare or register that a metal fix wires into the logic; a net
+# renamed with all its pins would count its cells too, which errs on the safe side
+def rewired_cells(base, eco, kept):
+    before, after = connections(base), connections(eco)
+    changed = {cell for (cell, pin), net in before.items() if cell in kept and after.get((cell, pin)) != net}
+    changed |= {cell for (cell, pin) in after if cell in kept and (cell, pin) not in before}
+    return changed
+
+
 def check_touched(base, eco, options):
     old, new, added, removed, resized, moved = changes(base, eco, options.ignored)
-    touched = set(added) | set(removed) | set(resized) | set(moved)
+    changed = set(added) | set(removed) | set(resized) | set(moved)
+    rewired = rewired_cells(base, eco, set(old) & set(new)) - changed
+    touched = changed | rewired
     share = 100.0 * len(touched) / len(old)
     detail = (f"{len(touched)} of {len(old)} instances ({share:.2f}%): {len(added)} added, "
-              f"{len(resized)} resized, {len(moved)} moved, {len(removed)} removed")
+              f"{len(resized)} resized, {len(moved)} moved, {len(removed)} removed, {len(rewired)} only rewired")
     return share < TOUCHED_PERCENT, detail, f"under {TOUCHED_PERCENT}%"
 
 

@@ -209,6 +209,39 @@ def test_too_many_touched_cells_fail(tmp_path):
     assert "touched: FAIL, 10 of 204 instances (4.90%)" in output
 
 
+def test_a_rewired_spare_counts_as_touched(tmp_path):
+    wiring = nets()
+    wiring["spare_0_low"].remove(("spare_0_nand_0", "A"))
+    wiring["n_0"].append(("spare_0_nand_0", "A"))
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "touched")
+    assert status == 0, output
+    assert "touched: pass, 5 of 204 instances (2.45%): 2 added, 1 resized, 1 moved, 0 removed, 1 only rewired" \
+        in output
+
+
+def test_loads_moved_behind_a_new_buffer_count_as_touched(tmp_path):
+    wiring = nets()
+    wiring["n_1"] = [("u1", "X"), ("eco_buffer_2", "A"), ("spare_0_flop_0", "SCD"), ("PIN", "out")]
+    wiring["n_1_split"] = [("eco_buffer_2", "X"), ("u2", "A"), ("u3", "A")]
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "touched")
+    assert status == 0, output
+    assert "touched: pass, 6 of 204 instances (2.94%)" in output
+    assert "2 only rewired" in output
+
+
+def test_too_many_rewired_cells_fail(tmp_path):
+    wiring = nets()
+    # the good revision alone touches 4 of 204; four loads moved onto a new net make 8
+    wiring["n_2"] = [(f"u{index}", "A") for index in range(30, 34)]
+    write_def(tmp_path / "eco.def", good_revision(), wiring=wiring)
+    status, output = run(tmp_path, tmp_path / "eco.def", "touched")
+    assert status == 1, output
+    assert "touched: FAIL, 8 of 204 instances (3.92%)" in output
+    assert "4 only rewired" in output
+
+
 def test_too_much_hold_buffer_area_fails(tmp_path):
     revision = good_revision()
     for index in range(8):
