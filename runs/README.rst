@@ -768,9 +768,10 @@ revision's GDS before its sign-off (release-02, first attempt).
 Checks run on their own beside the flow runs: `drc-01 <drc-01.rst>`__ (the
 kit's extra DRC rules on the base revision), `antenna-01 <antenna-01.rst>`__
 (the strict antenna deck on both revisions), `handoff-01 <handoff-01.rst>`__
-(hand-off views from sign-off's parasitics) and `faults-01 <faults-01.rst>`__
+(hand-off views from sign-off's parasitics), `faults-01 <faults-01.rst>`__
 (stuck-at fault simulation of the routed base, 93.19% of the faults outside
-the unused spares detected).
+the unused spares detected) and `touched-01 <touched-01.rst>`__ (the revision
+check with rewired instances counted as touched, on release 1.3's layouts).
 
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
