@@ -634,6 +634,11 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
         if direction == 'output':
             model.observed.append(net_node.get(port, unknown))
 
+    # memory inputs are not observed in capture, but a fault that reaches one is not redundant
+    model.memory_inputs = sorted({net_node[net] for name, master, connections in memories
+                                  for pin, nets in connections.items() if macros[master][pin] != 'output'
+                                  for net in nets if net in net_node})
+
     # fault classes, in order: unused spare, scan flush, not modelled, by the memory clock, capture
     faults = []
     for name, master, pin, kind in spare_faults.pin_classes(instances, pins, prefix):
@@ -733,6 +738,114 @@ def simulate(model, engine, work, patterns, seed, threads, exhaustive=False):
     return run.stdout
 
 
+def run_engine(command, what):
+    start = time.time()
+    run = subprocess.run(command, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise ModelError(f'{what} failed: {run.stderr.strip() or run.stdout.strip()}')
+    return run.stdout, time.time() - start
+
+
+def generation_targets(model):
+    # reset faults keep their class, since no reset capture is applied
+    return [index for index, fault in enumerate(model.faults)
+            if fault['group'] == 'capture' and fault['sites'] and fault.get('first', -1) < 0
+            and not (fault['pin'] == 'RESET_B' and fault['value'] == 1)]
+
+
+def generate(model, atpg, engine, work, conflicts, seed, threads, batch=64):
+    gates = os.path.join(work, 'gates.txt')
+    targets_path = os.path.join(work, 'targets.txt')
+    results = os.path.join(work, 'generation.txt')
+    patterns = os.path.join(work, 'patterns.txt')
+    if not os.path.isfile(atpg) or not os.access(atpg, os.X_OK):
+        raise ModelError(f'no test generator at {atpg}')
+    simulated = write_gates(model, gates)
+    position = {index: number for number, index in enumerate(simulated)}
+    targets = generation_targets(model)
+    with open(targets_path, 'w') as out:
+        out.write(f'targets1 {len(targets)} {len(model.memory_inputs)}\n')
+        group = -1
+        previous = None
+        for index in targets:
+            instance = model.faults[index]['instance']
+            group += instance != previous
+            previous = instance
+            out.write(f'{position[index]} {group}\n')
+        out.write(' '.join(map(str, model.memory_inputs)) + '\n')
+        out.write('end\n')
+    command = [atpg, gates, targets_path, results, '--patterns', patterns, '--conflicts', str(conflicts),
+               '--seed', str(seed), '--threads', str(threads), '--batch', str(batch)]
+    output, seconds = run_engine(command, 'test generation')
+    peak = re.search(r'peak memory (\d+) kB', output)
+    if not peak:
+        raise ModelError('test generation gave no peak memory')
+    lines = open(results).read().split('\n')[:-1]
+    if len(lines) != len(targets):
+        raise ModelError(f'test generation gave {len(lines)} results for {len(targets)} faults')
+    for index, line in zip(targets, lines):
+        fields = line.split()
+        if len(fields) != 8 or int(fields[0]) != position[index]:
+            raise ModelError(f'test generation result "{line}" does not match fault {position[index]}')
+        model.faults[index]['generation'] = {
+            'status': fields[1], 'pattern': int(fields[2]), 'unknown': fields[3] == '1',
+            'memory input': fields[4] == '1', 'inert': fields[5] == '1', 'cone': int(fields[6]),
+            'known memory': fields[7]}
+    model.generation = {'targets': len(targets), 'output': output, 'seconds': seconds, 'memory': int(peak.group(1)),
+                        'patterns': patterns, 'conflicts': conflicts}
+    return patterns
+
+
+def confirm(model, engine, work, patterns, threads):
+    # only the simulator's verdict counts
+    results = os.path.join(work, 'confirmation.txt')
+    gates = os.path.join(work, 'gates.txt')
+    simulated = write_gates(model, gates)
+    count = sum(1 for line in open(patterns) if line.strip())
+    model.generation['pattern count'] = count
+    for fault in model.faults:
+        fault['confirmed'] = False
+    if count == 0:
+        model.generation['confirmation'] = ['no patterns to simulate']
+        return
+    command = [engine, gates, results, '--pattern-file', patterns, '--threads', str(threads)]
+    output, seconds = run_engine(command, 'confirming simulation')
+    first = [int(line) for line in open(results)]
+    if len(first) != len(simulated):
+        raise ModelError(f'confirming simulation gave {len(first)} results for {len(simulated)} faults')
+    for index, pattern in zip(simulated, first):
+        model.faults[index]['confirmed'] = pattern >= 0
+    proved = [fault for fault in model.faults if fault['confirmed'] and
+              fault.get('generation', {}).get('status') in ('untestable', 'unobserved')]
+    if proved:
+        fault = proved[0]
+        raise ModelError(f'{len(proved)} faults proved untestable are detected, such as {fault["instance"]} '
+                         f'{fault["pin"]} stuck-at-{fault["value"]}')
+    model.generation['confirmation'] = output.strip().splitlines() + [f'{seconds:.0f} s']
+
+
+def generated_class(fault):
+    generation = fault.get('generation')
+    if fault.get('confirmed') and generation:
+        return 'generated'
+    if generation is None:
+        if fault['pin'] == 'RESET_B' and fault['value'] == 1 and fault['group'] == 'capture':
+            return 'reset held'
+        return 'undetected'
+    status = generation['status']
+    if status == 'untestable' and generation['inert']:
+        return 'redundant'
+    if status in ('untestable', 'unobserved'):
+        if generation['memory input']:
+            return 'untestable, memory'
+        if generation['unknown'] and generation['known memory'] != 'untestable':
+            return 'untestable, memory'
+        return 'redundant'
+    if status == 'aborted':
+        return 'aborted'
+    return 'unconfirmed'
+
+
 def pin_kind(fault):
     if fault['reason']:
         return fault['reason']
@@ -803,14 +916,63 @@ def classify(fault):
         return 'spare'
     if fault['group'] in ('flush', 'not modelled'):
         return fault['group']
-    return 'capture' if fault.get('first', -1) >= 0 else 'undetected'
+    if fault.get('first', -1) >= 0:
+        return 'capture'
+    return generated_class(fault) if 'confirmed' in fault else 'undetected'
+
+
+NOT_DETECTED = ('undetected', 'untestable, memory', 'redundant', 'aborted', 'unconfirmed', 'reset held')
+
+
+def generation_report(model, classes, testable, detected):
+    generation = model.generation
+    left = [fault for fault in model.faults if 'generation' in fault]
+    lines = ['Test generation on the faults that the random patterns leave']
+    lines.append(f'  targets {generation["targets"]}: every capture fault not detected, but for the flip-flop '
+                 'resets stuck inactive, which need a reset capture that this model does not apply')
+    lines.append('  the faults of one cell share a formula of the fan-in of their fan-out to the observed points, with '
+                 'a good and a faulty copy on two rails each, so that a memory output stays unknown')
+    lines.append('  each fault is one solve under an assumption')
+    lines.append(f'  conflict limit {generation["conflicts"]} for each solve, past which a fault is aborted')
+    lines.append(f'  patterns {generation["pattern count"]}, time {generation["seconds"]:.0f} s, '
+                 f'peak memory {generation["memory"] / 1024:.0f} MB')
+    lines += ['  ' + line for line in generation['output'].strip().splitlines()]
+    lines.append('  confirming simulation of the generated patterns')
+    lines += ['    ' + line for line in generation['confirmation']]
+    lines.append('A fault counts as detected only when the simulator, run again on the generated patterns, detects it.')
+    lines.append('Untestable with memory unknown: no pattern gives a known difference at an observed point, and the '
+                 'fault either reaches a memory input, which a capture does not observe, or has a test once every '
+                 'memory output that a cell reads is taken as a free known value.')
+    lines.append('Redundant under the capture model: no test even with those memory outputs free, and no memory input '
+                 'in the fan-out.')
+    statuses = Counter((fault['generation']['status'], fault['generation']['known memory'], generated_class(fault))
+                       for fault in left)
+    lines.append('Generator status, status with memory outputs known, and the class that the report gives')
+    for (status, known, kind), count in sorted(statuses.items()):
+        lines.append(f'  {status:<12} {known:<12} {kind:<22} {count:>7}')
+    redundant = [fault for fault in left if generated_class(fault) == 'redundant']
+    inert = sum(1 for fault in redundant if fault['generation']['inert'])
+    dangling = sum(1 for fault in redundant if fault['generation']['status'] == 'unobserved')
+    lines.append(f'Of the {len(redundant)} redundant faults, {inert} hold their pin at the stuck value in every '
+                 f'pattern (a tie, or a test port held), {dangling} reach no observed point, and '
+                 f'{len(redundant) - inert - dangling} are proved by the solver.')
+    memory = [fault for fault in left if generated_class(fault) == 'untestable, memory']
+    reach = sum(1 for fault in memory if fault['generation']['memory input'])
+    lines.append(f'Of the {len(memory)} untestable with memory unknown, {reach} reach a memory input and '
+                 f'{len(memory) - reach} are blocked by unknown memory outputs only.')
+    excluded = classes['redundant']
+    lines.append(f'coverage without the redundant faults {detected} / ({testable} - {excluded}) = '
+                 f'{100.0 * detected / (testable - excluded):.2f}%')
+    lines.append('')
+    return lines
 
 
 def report(model, arguments, engine_output, seconds):
     total = len(model.faults)
     classes = Counter(classify(fault) for fault in model.faults)
     testable = total - classes['spare']
-    detected = classes['capture'] + classes['flush']
+    detected = classes['capture'] + classes['flush'] + classes['generated']
+    generation = getattr(model, 'generation', None)
     lines = []
     lines.append(f'netlist {arguments.netlist}')
     lines.append(f'instances {model.instances}, flip-flops {model.flops} on {model.chains} scan chains, '
@@ -856,8 +1018,17 @@ def report(model, arguments, engine_output, seconds):
     rows = [('detected by capture patterns', classes['capture']),
             ('detected by the chain flush', classes['flush']),
             ('on unused spares, untestable', classes['spare']),
-            ('not modelled (clock gate test enable in shift)', classes['not modelled']),
-            ('not detected', classes['undetected'])]
+            ('not modelled (clock gate test enable in shift)', classes['not modelled'])]
+    if generation:
+        rows += [('detected by generated patterns, confirmed', classes['generated']),
+                 ('untestable in one capture, memory unknown', classes['untestable, memory']),
+                 ('redundant under the capture model', classes['redundant']),
+                 ('aborted at the conflict limit', classes['aborted']),
+                 ('pattern not confirmed by simulation', classes['unconfirmed']),
+                 ('flip-flop reset stuck inactive, resets held', classes['reset held']),
+                 ('not detected, not targeted', classes['undetected'])]
+    else:
+        rows.append(('not detected', classes['undetected']))
     for label, count in rows:
         lines.append(f'  {label:<48} {count:>8} {100.0 * count / total:6.2f}%')
     lines.append(f'  {"all":<48} {total:>8}')
@@ -876,9 +1047,12 @@ def report(model, arguments, engine_output, seconds):
     lines.append(f'of the unused-spare faults, the capture patterns would detect {spare_hits} (chained spare '
                  'flip-flops with tied D or reset); they stay in the spare class')
     lines.append('')
-    lines.append('The faults not detected are unclassified: no test generation or proof was run on them, so they are '
-                 'neither proven redundant nor shown testable.')
-    undetected = [fault for fault in model.faults if classify(fault) == 'undetected']
+    if generation:
+        lines += generation_report(model, classes, testable, detected)
+    else:
+        lines.append('The faults not detected are unclassified: no test generation or proof was run on them, so '
+                     'they are neither proven redundant nor shown testable.')
+    undetected = [fault for fault in model.faults if classify(fault) in NOT_DETECTED]
     label = fanout_modules(model)
     by_cause = Counter(cause(fault, label) for fault in undetected)
     by_module = Counter(module_of(fault, label) for fault in undetected)
@@ -888,6 +1062,10 @@ def report(model, arguments, engine_output, seconds):
     lines.append('Not detected, by cause')
     for reason, count in by_cause.most_common():
         lines.append(f'  {reason:<56} {count:>7}')
+        if generation:
+            kinds = Counter(classify(fault) for fault in undetected if cause(fault, label) == reason)
+            for kind, number in kinds.most_common():
+                lines.append(f'    {kind:<54} {number:>7}')
     lines.append('')
     lines.append('A cell without a module in its instance name is counted under the module of the nearest '
                  'flip-flop that it feeds, marked "by fanout".')
@@ -936,6 +1114,9 @@ def main(argv=None):
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--expect-faults', type=int)
+    parser.add_argument('--atpg')
+    parser.add_argument('--atpg-conflicts', type=int, default=1000000)
+    parser.add_argument('--atpg-batch', type=int, default=64)
     arguments = parser.parse_args(argv)
     start = time.time()
     try:
@@ -945,6 +1126,10 @@ def main(argv=None):
             raise ModelError(f'{len(model.faults)} faults, {arguments.expect_faults} expected')
         output = simulate(model, arguments.engine, arguments.work, arguments.patterns, arguments.seed,
                           arguments.threads)
+        if arguments.atpg:
+            patterns = generate(model, arguments.atpg, arguments.engine, arguments.work, arguments.atpg_conflicts,
+                                arguments.seed, arguments.threads, arguments.atpg_batch)
+            confirm(model, arguments.engine, arguments.work, patterns, arguments.threads)
     except (OSError, ValueError, ModelError, spare_faults.TallyError) as error:
         print(f'fault-coverage: {error}')
         return 1
