@@ -487,7 +487,8 @@ on release 1.1's extended-life revision as a stand-in start.
        flip-flops around it.
      - ``make spare-faults`` on the rebuilt base, a count of the faults on
        the spares' pins; ``make fault-coverage``, the fault simulation of
-       the block (runs, record faults-01)
+       the block (runs, record faults-01) and test generation on the faults
+       that it leaves (runs, record faults-02)
    * - M12
      - Update strobe says that a strobe that fails a condition is refused and
        counted, and ENABLE is 0 in reset. A strobe while the core is in reset
@@ -677,10 +678,14 @@ reach, and the spare flip-flops' 1,392 on their chain pins stay testable.
 full-scan capture with 1,048,576 random patterns, memory outputs unknown
 (runs, record faults-01): 599,425 are detected by the capture patterns and
 136,943 on the clock tree and the scan path are credited to the scan flush,
-93.19% of the 790,148 outside the unused spares. The 53,638 left are not
-classified, since no test generation was run on them; 13,790 of them are
-flip-flop resets stuck inactive, which a reset pattern would test, and about
-17,000 lie behind a register that random patterns load only rarely. M12 to M14: Interface, section Registers, now
+93.19% of the 790,148 outside the unused spares. Test generation with a SAT
+solver then took the faults left, under the same capture model (runs, record
+faults-02). Its 2,201 patterns, confirmed by the simulator, detect 18,653
+more, which gives 95.55%. It shows 10,706 untestable in one capture because
+memory outputs are unknown or memory inputs are not observed, and 10,225
+redundant under the capture model, and it aborts none. The 13,790 flip-flop
+resets stuck inactive are left for a reset capture, which the model does not
+apply. M12 to M14: Interface, section Registers, now
 gives the cycle at which a read sees a refusal, the first counted strobe
 after a core reset and the pairs that a STATUS and a REFUSED read can show;
 ``+test=refused_seen`` covers reads and clearing writes stepped one cycle at
@@ -748,7 +753,7 @@ added and a tie net missing. The extended-life metal-fix revision leaves it
 out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
 on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10 and
-M11 (test generation for the faults left) are open. M19: a trial with the
+M11 (a reset capture for the flip-flop resets) are open. M19: a trial with the
 hold moved ahead of the end of the global router's session (runs, record
 eco-04) left 0 of 5,454 clock nets changed and no miss, and passed ``make
 eco-checks``. The ECO holds the nets there since record eco-05, whose run

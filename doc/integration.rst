@@ -334,16 +334,18 @@ Every result goes to build/, which is never committed. A stage is redone only
 when the content of its inputs changes. Python must import pytest. Where the
 first ``python3`` on the path cannot, make is given one that can, as in ``make
 release PYTHON=/usr/bin/python3``, and .ci/run installs Debian's python3-pytest
-and does so itself.
+and does so itself. The test generation links the SAT solver of Debian's
+libcadical-dev, which .ci/run installs when its header is missing.
 
 ``make ci`` runs RTL lint, the testbench with its mutants and coverage under
 ``signoff run --only lock,design,bench,mutants,coverage``, the model's unit
 tests and the 16-lane testbench, the proofs of the two surviving mutants, the
 four-state check after reset, the tests of both ECOs' checks, of the
-rule-spacing check and of the fault simulator, the hand-off's and the strict
-antenna check's scripts on bad inputs, synthesis, the flow to GDS, the scan
-flush through all 17 chains, ``signoff run --early`` on the placed DEF, the
-floorplan check, and equivalence of the flow's last netlist with the RTL. It
+rule-spacing check, of the fault simulator and of the test generation, the
+hand-off's and the strict antenna check's scripts on bad inputs, synthesis,
+the flow to GDS, the scan flush through all 17 chains, ``signoff run
+--early`` on the placed DEF, the floorplan check, and equivalence of the
+flow's last netlist with the RTL. It
 then makes the extended-life revision by its ECO, with its own checks and the
 equivalence of its netlist. For the metal-fix revision it builds the patched
 sources, runs the testbench, which must pass on the patched RTL and fail on
@@ -411,7 +413,9 @@ run closes with a line ``N passed, N failed``.
        and ``metal-fix-checks`` run the same check.
    * - ``fault-coverage``
      - simulates the routed base's stuck-at pin faults in full-scan capture
-       with 1,048,576 random patterns, in about 4 minutes (record faults-01)
+       with 1,048,576 random patterns, then generates and confirms a test
+       for each fault left or shows it untestable, in about 5 minutes
+       (records faults-01 and faults-02)
    * - ``spare-register-trial``
      - the spare-register trial on a copy of the base, about 4 minutes (record
        spare-register-01), which is not a revision and not in CI
