@@ -113,4 +113,42 @@ the test ports held, so a pin held by ``test_mode`` or a reset is counted
 there. The memory-input and memory-output flags are taken over all faults of
 a cell. This can put a fault among the untestable ones that would be
 redundant on its own, but never the other way round. The 2,201 patterns are
-not compacted. The ECO revisions were not run with test generation.
+not compacted.
+
+ECO revisions
+-------------
+
+The same command, with ``FAULT_NETLIST`` set to each ECO revision's routed
+netlist in the working build (routed DEFs as release 1.3's) and a
+``FAULTS_DIR`` of its own, ran in 4 min 39 s to 4 min 55 s and 594 MB each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - faults, on unused spares
+     - detected (capture, flush, generated)
+     - untestable with memory unknown, redundant
+     - generated patterns
+     - coverage
+   * - extended-life
+     - 800,420, 9,836
+     - 599,645, 137,147, 18,657
+     - 10,710, 10,225
+     - 2,202
+     - 95.56%
+   * - metal-fix
+     - 799,984, 9,768
+     - 599,442, 136,943, 18,702
+     - 10,706, 10,227
+     - 2,221
+     - 95.55%
+   * - extended-life metal-fix
+     - 800,420, 9,756
+     - 599,662, 137,147, 18,718
+     - 10,710, 10,227
+     - 2,233
+     - 95.56%
+
+Each aborted no fault, left 13,790 flip-flop resets and 264 faults not
+targeted, and confirmed every generated pattern.
