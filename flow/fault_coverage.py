@@ -1,6 +1,7 @@
 import argparse
 import os
 import re
+import resource
 import subprocess
 import sys
 import time
@@ -320,12 +321,83 @@ class Model:
     pass
 
 
+def release_resets(model, reset_states, released, sites):
+    # The tester releases the resets before the unload, and a clear that is still active then, or
+    # becomes active, changes the state again. Every node that can see the release is copied with the
+    # released values: the reset ports, and the flip-flops behind the settled states.
+    cone = set()
+    pending = [model.node_inputs[settled][k] for settled, (_, pins) in reset_states.items() for k in pins]
+    while pending:
+        index = pending.pop()
+        if index in cone:
+            continue
+        cone.add(index)
+        pending += model.node_inputs[index]
+    order = []
+    waiting = {index: sum(1 for source in model.node_inputs[index] if source in cone) for index in cone}
+    ready = sorted(index for index, number in waiting.items() if number == 0)
+    users = defaultdict(list)
+    for index in sorted(cone):
+        for source in model.node_inputs[index]:
+            if source in cone:
+                users[source].append(index)
+    while ready:
+        index = ready.pop()
+        order.append(index)
+        for user in users[index]:
+            waiting[user] -= 1
+            if waiting[user] == 0:
+                ready.append(user)
+    if len(order) != len(cone):
+        raise ModelError('the reset trees sit on a loop')
+
+    def copy(index, inputs):
+        model.node_program.append(model.node_program[index])
+        model.node_inputs.append(inputs)
+        model.node_names.append(model.node_names[index] + '/released')
+        return len(model.node_program) - 1
+
+    after = {}
+    for index, value in sorted(released.items()):
+        code = tuple(compile_tree(('const', value), {}))
+        model.node_program.append(model.programs.setdefault(code, len(model.programs)))
+        model.node_inputs.append([])
+        model.node_names.append(model.node_names[index] + '/released')
+        after[index] = len(model.node_program) - 1
+    for index in order:
+        if index in after:
+            continue
+        inputs = [after.get(source, source) for source in model.node_inputs[index]]
+        if index in reset_states:
+            after[index] = copy(index, inputs)
+        elif inputs != model.node_inputs[index]:
+            after[index] = copy(index, inputs)
+
+    # every flip-flop's state after the release, with the settled state in place of the loaded one
+    model.released = {}
+    for settled, (loaded, pins) in sorted(reset_states.items()):
+        if settled not in after:
+            inputs = [after.get(source, source) for source in model.node_inputs[settled]]
+            after[settled] = copy(settled, inputs)
+        final = after[settled]
+        model.node_inputs[final] = [settled if source == loaded else source for source in model.node_inputs[final]]
+        model.observed.append(final)
+        model.released[settled] = final
+
+    for key in sites:
+        sites[key] += [(after[index], pin) for index, pin in sites[key] if index in after]
+    model.reset_cone = cone
+    model.reset_pins = {(settled, k) for settled, (_, pins) in reset_states.items() for k in pins}
+
+
 def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_in, scan_out, prefix='spare_',
-          library_prefix='sg13g2_'):
+          library_prefix='sg13g2_', resets=None):
     cells, pins = read_cells(liberty_paths)
     macros = read_macro_pins(macro_paths)
     instances = spare_faults.netlist_instances(netlist, pins, library_prefix)
     ports = read_ports(netlist)
+    resets = resets or {}
+    holds = {**holds, **resets}
     for port in list(holds) + list(clocks) + [scan_enable]:
         if port not in ports or ports[port][0] != 'input':
             raise ModelError(f'no input port {port}')
@@ -542,6 +614,7 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
     pending_inputs = []
     sites = defaultdict(list)
     state_node = {}
+    reset_states = {}
     for name, master, connections in instances:
         cell = cells[master]
         if cell.clock_gate:
@@ -555,6 +628,35 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
             state_node[name] = index
             continue
         if name in clock_cells:
+            continue
+        if cell.flop and resets:
+            flop = cell.flop
+            state, inverse = flop['state']
+            iq = node(None, [], [], name + '/' + state)
+            free.append(name + '/' + state)
+
+            # the state once the asserted resets have settled, and the outputs that follow it
+            held = ('or', ('and', negate(flop['clear']), ('var', '$state')), flop['preset'])
+            names = sorted(variables(held))
+            settled = node(held, names, None, name + '/' + state + '/asserted')
+            pending_inputs.append((settled, name, names, {'$state': iq}))
+            for other in names:
+                if not other.startswith('$'):
+                    sites[(name, other)].append((settled, names.index(other)))
+            reset_states[settled] = (iq, [names.index(other) for other in names if not other.startswith('$')])
+            for pin in cell.outputs:
+                settled_value = ('var', '$settled')
+                tree = substitute(cell.functions[pin], {state: settled_value, inverse: negate(settled_value)})
+                names = sorted(variables(tree))
+                index = node(tree, names, None, name + '/' + pin)
+                pending_inputs.append((index, name, names, {'$settled': settled}))
+                net = connections.get(pin)
+                if net:
+                    net_node[net] = index
+                sites[(name, pin)].append((index, -1))
+                for other in names:
+                    if not other.startswith('$'):
+                        sites[(name, other)].append((index, names.index(other)))
             continue
         if cell.flop:
             flop = cell.flop
@@ -634,6 +736,9 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
         if direction == 'output':
             model.observed.append(net_node.get(port, unknown))
 
+    if resets:
+        release_resets(model, reset_states, {net_node[port]: 1 - value for port, value in resets.items()}, sites)
+
     # memory inputs are not observed in capture, but a fault that reaches one is not redundant
     model.memory_inputs = sorted({net_node[net] for name, master, connections in memories
                                   for pin, nets in connections.items() if macros[master][pin] != 'output'
@@ -694,14 +799,19 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
     model.clock_buffers = sum(1 for kind in clock_cells.values() if kind == 'buffer')
     model.negative_clocks = negative_clocks
     model.holds = holds
+    model.resets = resets
     model.clocks = clocks
     model.ports = ports
     return model
 
 
 def write_gates(model, path):
-    simulated = [index for index, fault in enumerate(model.faults) if fault['group'] in ('capture', 'spare')
-                 and fault['sites']]
+    simulated = getattr(model, 'selected', None)
+    if simulated is None:
+        simulated = [index for index, fault in enumerate(model.faults) if fault['group'] in ('capture', 'spare')
+                     and fault['sites']]
+    elif not all(model.faults[index]['sites'] for index in simulated):
+        raise ModelError('a fault chosen for simulation has no site in the model')
     codes = sorted(model.programs.items(), key=lambda item: item[1])
     with open(path, 'w') as out:
         out.write(f'gates1 {len(model.node_program)} {len(codes)} {len(model.observed)} {len(simulated)}\n')
@@ -725,9 +835,7 @@ def simulate(model, engine, work, patterns, seed, threads, exhaustive=False):
     simulated = write_gates(model, gates)
     command = [engine, gates, results, '--threads', str(threads)]
     command += ['--exhaustive'] if exhaustive else ['--patterns', str(patterns), '--seed', str(seed)]
-    run = subprocess.run(command, capture_output=True, text=True)
-    if run.returncode != 0:
-        raise ModelError(f'fault simulator failed: {run.stderr.strip() or run.stdout.strip()}')
+    output, _ = run_engine(command, 'fault simulator', model)
     first = [int(line) for line in open(results)]
     if len(first) != len(simulated):
         raise ModelError(f'fault simulator gave {len(first)} results for {len(simulated)} faults')
@@ -735,14 +843,19 @@ def simulate(model, engine, work, patterns, seed, threads, exhaustive=False):
         fault['first'] = -1
     for index, pattern in zip(simulated, first):
         model.faults[index]['first'] = pattern
-    return run.stdout
+    return output
 
 
-def run_engine(command, what):
+def run_engine(command, what, model=None):
     start = time.time()
     run = subprocess.run(command, capture_output=True, text=True)
     if run.returncode != 0:
         raise ModelError(f'{what} failed: {run.stderr.strip() or run.stdout.strip()}')
+    peak = re.search(r'peak memory (\d+) kB', run.stdout)
+    if not peak:
+        raise ModelError(f'{what} gave no peak memory')
+    if model is not None:
+        model.peaks = getattr(model, 'peaks', []) + [(what, int(peak.group(1)))]
     return run.stdout, time.time() - start
 
 
@@ -753,7 +866,7 @@ def generation_targets(model):
             and not (fault['pin'] == 'RESET_B' and fault['value'] == 1)]
 
 
-def generate(model, atpg, engine, work, conflicts, seed, threads, batch=64):
+def generate(model, atpg, engine, work, conflicts, seed, threads, batch=64, targets=None):
     gates = os.path.join(work, 'gates.txt')
     targets_path = os.path.join(work, 'targets.txt')
     results = os.path.join(work, 'generation.txt')
@@ -762,7 +875,7 @@ def generate(model, atpg, engine, work, conflicts, seed, threads, batch=64):
         raise ModelError(f'no test generator at {atpg}')
     simulated = write_gates(model, gates)
     position = {index: number for number, index in enumerate(simulated)}
-    targets = generation_targets(model)
+    targets = generation_targets(model) if targets is None else targets
     with open(targets_path, 'w') as out:
         out.write(f'targets1 {len(targets)} {len(model.memory_inputs)}\n')
         group = -1
@@ -776,7 +889,7 @@ def generate(model, atpg, engine, work, conflicts, seed, threads, batch=64):
         out.write('end\n')
     command = [atpg, gates, targets_path, results, '--patterns', patterns, '--conflicts', str(conflicts),
                '--seed', str(seed), '--threads', str(threads), '--batch', str(batch)]
-    output, seconds = run_engine(command, 'test generation')
+    output, seconds = run_engine(command, 'test generation', model)
     peak = re.search(r'peak memory (\d+) kB', output)
     if not peak:
         raise ModelError('test generation gave no peak memory')
@@ -809,7 +922,7 @@ def confirm(model, engine, work, patterns, threads):
         model.generation['confirmation'] = ['no patterns to simulate']
         return
     command = [engine, gates, results, '--pattern-file', patterns, '--threads', str(threads)]
-    output, seconds = run_engine(command, 'confirming simulation')
+    output, seconds = run_engine(command, 'confirming simulation', model)
     first = [int(line) for line in open(results)]
     if len(first) != len(simulated):
         raise ModelError(f'confirming simulation gave {len(first)} results for {len(simulated)} faults')
@@ -844,6 +957,135 @@ def generated_class(fault):
     if status == 'aborted':
         return 'aborted'
     return 'unconfirmed'
+
+
+DETECTED = ('capture', 'flush', 'generated')
+
+
+def reset_targets(model, reset_model):
+    # the faults that the first mode leaves on a flip-flop's clear or preset pin, or on a cell in their fan-in
+    if len(model.faults) != len(reset_model.faults):
+        raise ModelError(f'the reset model lists {len(reset_model.faults)} faults, '
+                         f'the capture model {len(model.faults)}')
+    targets = []
+    for index, (fault, other) in enumerate(zip(model.faults, reset_model.faults)):
+        if (fault['instance'], fault['pin'], fault['value']) != (other['instance'], other['pin'], other['value']):
+            raise ModelError(f'the reset model lists fault {index} as {other["instance"]} {other["pin"]}, '
+                             f'the capture model as {fault["instance"]} {fault["pin"]}')
+        if fault['group'] != 'capture' or classify(fault) in DETECTED:
+            continue
+        if any(node in reset_model.reset_cone or (node, pin) in reset_model.reset_pins for node, pin in other['sites']):
+            targets.append(index)
+    return targets
+
+
+def reset_class(fault):
+    if fault['first'] >= 0:
+        return 'random'
+    generation = fault['generation']
+    status = generation['status']
+    if fault['confirmed']:
+        return 'generated'
+    if status in ('generated', 'dropped', 'unconfirmed'):
+        raise ModelError(f'reset capture: the pattern for {fault["instance"]} {fault["pin"]} stuck-at-{fault["value"]} '
+                         'is not confirmed by the simulator')
+    if status == 'aborted':
+        return 'aborted'
+    if status == 'untestable' and generation['inert']:
+        return 'redundant'
+    if generation['memory input'] or generation['unknown'] and generation['known memory'] != 'untestable':
+        return 'untestable, memory'
+    return 'redundant'
+
+
+def reset_capture(model, reset_model, engine, atpg, work, patterns, seed, threads, conflicts, batch=64):
+    work = os.path.join(work, 'reset')
+    os.makedirs(work, exist_ok=True)
+    targets = reset_targets(model, reset_model)
+    reset_model.selected = targets
+    output = ''
+    if patterns > 0:
+        output = simulate(reset_model, engine, work, patterns, seed, threads)
+    else:
+        for fault in reset_model.faults:
+            fault['first'] = -1
+    left = [index for index in targets if reset_model.faults[index]['first'] < 0]
+    generated = generate(reset_model, atpg, engine, work, conflicts, seed, threads, batch, targets=left)
+    confirm(reset_model, engine, work, generated, threads)
+    for index in targets:
+        reset_model.faults[index]['reset'] = reset_class(reset_model.faults[index])
+    reset_model.capture = {'targets': targets, 'random': output, 'random patterns': patterns}
+
+
+def reset_report(model, reset_model, detected, testable):
+    capture = reset_model.capture
+    generation = reset_model.generation
+    targets = capture['targets']
+    classes = Counter(reset_model.faults[index]['reset'] for index in targets)
+    found = classes['random'] + classes['generated']
+    resets = ', '.join(f'{port} at {value}' for port, value in sorted(reset_model.resets.items()))
+    lines = ['Reset capture (second test mode)']
+    for port, value in sorted(reset_model.holds.items()):
+        if port not in reset_model.resets:
+            lines.append(f'  {port} held at {value}')
+    lines.append(f'  {", ".join(reset_model.clocks)} held at 0, with no clock edge in the pattern')
+    lines.append(f'  the tester loads the chains, sets scan_en to 0, asserts the resets ({resets}), strobes the '
+                 'output ports, releases the resets and unloads; the clocks stay low from the last load edge until '
+                 'the first unload edge')
+    lines.append('  observed: the output ports while the resets are asserted, and each flip-flop state after the '
+                 'release (the loaded state, cleared where a reset acted, and cleared again where a clear is still '
+                 'active after the release), unloaded by the chains')
+    lines.append('  memory outputs are unknown (X), three-valued as in the first mode')
+    lines.append(f'  targets {len(targets)}: the faults that the first mode leaves on a flip-flop reset pin or on a '
+                 'cell in the fan-in of one')
+    first = Counter(classify(model.faults[index]) for index in targets)
+    for kind, count in sorted(first.items()):
+        lines.append(f'    first mode {kind:<40} {count:>7}')
+    if capture['random patterns'] > 0:
+        lines.append(f'  random patterns {capture["random patterns"]}, seed from the first mode')
+        lines += ['    ' + line for line in capture['random'].strip().splitlines()]
+    lines.append(f'  test generation on the {generation["targets"]} targets left, conflict limit '
+                 f'{generation["conflicts"]}')
+    lines += ['    ' + line for line in generation['output'].strip().splitlines()]
+    lines.append('  confirming simulation of the generated patterns')
+    lines += ['    ' + line for line in generation['confirmation']]
+    lines.append('Reset capture classes (a generated pattern that the simulator does not confirm stops the run)')
+    rows = [('targets', len(targets)),
+            ('detected by random patterns, simulated', classes['random']),
+            ('detected by generated patterns, confirmed', classes['generated']),
+            ('untestable with memory unknown', classes['untestable, memory']),
+            ('redundant under the reset model', classes['redundant']),
+            ('aborted at the conflict limit', classes['aborted'])]
+    for label, count in rows:
+        lines.append(f'  {label:<48} {count:>8}')
+    redundant = [reset_model.faults[index] for index in targets if reset_model.faults[index]['reset'] == 'redundant']
+    inert = Counter(pin_kind(fault) + f' stuck-at-{fault["value"]}' for fault in redundant
+                    if fault['generation']['inert'])
+    lines.append(f'Of the {len(redundant)} redundant in the reset capture, {sum(inert.values())} hold their pin at the '
+                 'stuck value in every pattern:')
+    for kind, count in inert.most_common():
+        lines.append(f'  {kind:<40} {count:>7}')
+    others = [fault for fault in redundant if pin_kind(fault) not in ('flip-flop reset', 'tie output')]
+    lines.append(f'Redundant in the reset capture, other than flip-flop resets and tie outputs ({len(others)}):')
+    for fault in others[:20]:
+        how = 'held in every pattern' if fault['generation']['inert'] else 'proved by the solver'
+        lines.append(f'  {fault["instance"]} {fault["pin"]} stuck-at-{fault["value"]} ({fault["master"]}), {how}')
+    peaks = ', '.join(f'{what} {peak / 1024:.0f} MB' for what, peak in reset_model.peaks)
+    total = capture['random patterns'] + generation['pattern count']
+    lines.append(f'reset capture patterns {total} ({capture["random patterns"]} random, '
+                 f'{generation["pattern count"]} generated), time {capture["seconds"]:.0f} s with its model, '
+                 f'peak memory {peaks}')
+    front = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss
+    lines.append(f'front end peak memory over the whole run {front / 1024:.0f} MB')
+    lines.append(f'coverage with the reset capture ({detected} + {found}) / {testable} = '
+                 f'{100.0 * (detected + found) / testable:.2f}%')
+    targeted = set(targets)
+    excluded = classes['redundant'] + sum(1 for index, fault in enumerate(model.faults)
+                                          if index not in targeted and classify(fault) == 'redundant')
+    lines.append(f'coverage without the faults that either mode shows redundant ({detected} + {found}) / '
+                 f'({testable} - {excluded}) = {100.0 * (detected + found) / (testable - excluded):.2f}%')
+    lines.append('')
+    return lines
 
 
 def pin_kind(fault):
@@ -967,7 +1209,7 @@ def generation_report(model, classes, testable, detected):
     return lines
 
 
-def report(model, arguments, engine_output, seconds):
+def report(model, arguments, engine_output, seconds, reset_model=None):
     total = len(model.faults)
     classes = Counter(classify(fault) for fault in model.faults)
     testable = total - classes['spare']
@@ -1084,6 +1326,9 @@ def report(model, arguments, engine_output, seconds):
     lines.append('Engine')
     lines += ['  ' + line for line in engine_output.strip().splitlines()]
     lines.append(f'  whole run {seconds:.0f} s')
+    if reset_model is not None:
+        lines.append('')
+        lines += reset_report(model, reset_model, detected, testable)
     return '\n'.join(lines) + '\n'
 
 
@@ -1117,9 +1362,14 @@ def main(argv=None):
     parser.add_argument('--atpg')
     parser.add_argument('--atpg-conflicts', type=int, default=1000000)
     parser.add_argument('--atpg-batch', type=int, default=64)
+    parser.add_argument('--reset', action='append', default=[])
+    parser.add_argument('--reset-patterns', type=int, default=64)
     arguments = parser.parse_args(argv)
     start = time.time()
+    reset_model = None
     try:
+        if arguments.reset and not arguments.atpg:
+            raise ModelError('the reset capture needs the test generator (--atpg)')
         model = build(arguments.netlist, arguments.liberty, arguments.macro_liberty, port_values(arguments.hold),
                       arguments.clock, arguments.scan_enable, arguments.scan_in, arguments.scan_out)
         if arguments.expect_faults is not None and arguments.expect_faults != len(model.faults):
@@ -1130,10 +1380,19 @@ def main(argv=None):
             patterns = generate(model, arguments.atpg, arguments.engine, arguments.work, arguments.atpg_conflicts,
                                 arguments.seed, arguments.threads, arguments.atpg_batch)
             confirm(model, arguments.engine, arguments.work, patterns, arguments.threads)
+        if arguments.reset:
+            reset_start = time.time()
+            reset_model = build(arguments.netlist, arguments.liberty, arguments.macro_liberty,
+                                port_values(arguments.hold), arguments.clock, arguments.scan_enable,
+                                arguments.scan_in, arguments.scan_out, resets=port_values(arguments.reset))
+            reset_capture(model, reset_model, arguments.engine, arguments.atpg, arguments.work,
+                          arguments.reset_patterns, arguments.seed, arguments.threads, arguments.atpg_conflicts,
+                          arguments.atpg_batch)
+            reset_model.capture['seconds'] = time.time() - reset_start
     except (OSError, ValueError, ModelError, spare_faults.TallyError) as error:
         print(f'fault-coverage: {error}')
         return 1
-    text = report(model, arguments, output, time.time() - start)
+    text = report(model, arguments, output, time.time() - start, reset_model)
     with open(arguments.report, 'w') as out:
         out.write(text)
     print(text, end='')

@@ -121,5 +121,10 @@ int main(int argc, char **argv) {
     std::printf("patterns %ld simulated %ld seed %llu threads %d%s\n", patterns, std::min(patterns, block * 64),
                 (unsigned long long)seed, threads, exhaustive ? " exhaustive" : "");
   std::printf("detected %ld undetected %zu seconds %.1f\n", detected, active.size(), seconds);
+  long peak = 0;
+  std::ifstream status("/proc/self/status");
+  for (std::string line; std::getline(status, line);)
+    if (line.rfind("VmHWM:", 0) == 0) peak = std::atol(line.c_str() + 6);
+  std::printf("peak memory %ld kB\n", peak);
   return 0;
 }
