@@ -487,8 +487,9 @@ on release 1.1's extended-life revision as a stand-in start.
        flip-flops around it.
      - ``make spare-faults`` on the rebuilt base, a count of the faults on
        the spares' pins; ``make fault-coverage``, the fault simulation of
-       the block (runs, record faults-01) and test generation on the faults
-       that it leaves (runs, record faults-02)
+       the block (runs, record faults-01), test generation on the faults
+       that it leaves (runs, record faults-02) and a reset capture for the
+       flip-flop resets (runs, record faults-03)
    * - M12
      - Update strobe says that a strobe that fails a condition is refused and
        counted, and ENABLE is 0 in reset. A strobe while the core is in reset
@@ -683,9 +684,13 @@ solver then took the faults left, under the same capture model (runs, record
 faults-02). Its 2,201 patterns, confirmed by the simulator, detect 18,653
 more, which gives 95.55%. It shows 10,706 untestable in one capture because
 memory outputs are unknown or memory inputs are not observed, and 10,225
-redundant under the capture model, and it aborts none. The 13,790 flip-flop
-resets stuck inactive are left for a reset capture, which the model does not
-apply. M12 to M14: Interface, section Registers, now
+redundant under the capture model, and it aborts none. A reset capture
+then asserts both resets between load and unload with the clocks stopped
+(runs, record faults-03). Its 64 patterns detect all 747 resets that come
+from a port and 368 faults on the two reset trees, which gives 95.70%. The
+other 13,043 of the 13,790 resets stuck inactive are tied high, on flip-flops
+without a reset, and the reset capture shows them redundant, as it does
+their 4,523 ties and 16 other faults. M12 to M14: Interface, section Registers, now
 gives the cycle at which a read sees a refusal, the first counted strobe
 after a core reset and the pairs that a STATUS and a REFUSED read can show;
 ``+test=refused_seen`` covers reads and clearing writes stepped one cycle at
@@ -752,8 +757,8 @@ the spare check passes there. Its tests fail on a tie wire moved, a tie via
 added and a tie net missing. The extended-life metal-fix revision leaves it
 out against the base, as it leaves out the spare check, since it uses
 spares; its metal-fix wiring check against the extended-life revision fails
-on any net rerouted with unchanged pins. M7, M9 (the reset leaves), M10 and
-M11 (a reset capture for the flip-flop resets) are open. M19: a trial with the
+on any net rerouted with unchanged pins. M7, M9 (the reset leaves) and M10
+are open. M19: a trial with the
 hold moved ahead of the end of the global router's session (runs, record
 eco-04) left 0 of 5,454 clock nets changed and no miss, and passed ``make
 eco-checks``. The ECO holds the nets there since record eco-05, whose run

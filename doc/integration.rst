@@ -80,7 +80,10 @@ after a core reset, since the mover port discards beats up to the first
 ``mover_last``. Interface, section Resets, gives the full behaviour.
 
 In shift mode the chip holds both resets inactive and drives ``test_mode``
-to 1, which bypasses the block's reset synchronizers.
+to 1, which bypasses the block's reset synchronizers. The reset capture also
+needs the chip to assert both resets between load and unload, with
+``test_mode`` at 1 and both clocks stopped, and to release them at least one
+shift period before the first unload edge (runs, record faults-03).
 
 Pins
 ----
@@ -341,8 +344,9 @@ libcadical-dev, which .ci/run installs when its header is missing.
 ``signoff run --only lock,design,bench,mutants,coverage``, the model's unit
 tests and the 16-lane testbench, the proofs of the two surviving mutants, the
 four-state check after reset, the tests of both ECOs' checks, of the
-rule-spacing check, of the fault simulator and of the test generation, the
-hand-off's and the strict antenna check's scripts on bad inputs, synthesis,
+rule-spacing check, of the fault simulator, the test generation and the
+reset capture, the hand-off's and the strict antenna check's scripts on bad
+inputs, synthesis,
 the flow to GDS, the scan flush through all 17 chains, ``signoff run
 --early`` on the placed DEF, the floorplan check, and equivalence of the
 flow's last netlist with the RTL. It
@@ -414,8 +418,10 @@ run closes with a line ``N passed, N failed``.
    * - ``fault-coverage``
      - simulates the routed base's stuck-at pin faults in full-scan capture
        with 1,048,576 random patterns, then generates and confirms a test
-       for each fault left or shows it untestable, in about 5 minutes
-       (records faults-01 and faults-02)
+       for each fault left or shows it untestable, and then does the same
+       for the flip-flop resets and their trees in a reset capture, in about
+       5 minutes. It detects 95.70% of the faults outside the unused spares
+       (records faults-01 to faults-03).
    * - ``spare-register-trial``
      - the spare-register trial on a copy of the base, about 4 minutes (record
        spare-register-01), which is not a revision and not in CI

@@ -771,8 +771,10 @@ kit's extra DRC rules on the base revision), `antenna-01 <antenna-01.rst>`__
 (hand-off views from sign-off's parasitics), `faults-01 <faults-01.rst>`__
 (stuck-at fault simulation of the routed base, 93.19% of the faults outside
 the unused spares detected), `faults-02 <faults-02.rst>`__ (test generation
-on the faults left, 95.55%) and `touched-01 <touched-01.rst>`__ (the revision
-check with rewired instances counted as touched, on release 1.3's layouts).
+on the faults left, 95.55%), `faults-03 <faults-03.rst>`__ (a reset capture
+for the flip-flop resets and their trees, 95.70%) and `touched-01
+<touched-01.rst>`__ (the revision check with rewired instances counted as
+touched, on release 1.3's layouts).
 
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
