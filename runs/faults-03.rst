@@ -130,5 +130,31 @@ shift constraints' 40 ns bound on the resets covers the release. No reset
 pattern ran in the simulator of the flow, and none on the routed netlist with
 delays. The 64 patterns
 are not compacted. The first mode still counts an unconfirmed pattern as its
-own class (none in this run), where the reset capture stops. The ECO
-revisions were not run.
+own class (none in this run), where the reset capture stops.
+
+The same command at commit 47ee5bf, with ``FAULT_NETLIST`` set to each ECO
+revision's routed netlist in the working build (routed DEFs as release
+1.3's) and a ``FAULTS_DIR`` of its own, took 4 min 25 s to 5 min 34 s and
+952 MB each. The reset capture gave the base's figures on every revision:
+18,697 targets, 1,115 detected by its 64 random patterns, none by generated
+ones, 17,582 redundant and none aborted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - detected, both modes
+     - faults outside the unused spares
+     - coverage with the reset capture
+   * - extended-life
+     - 756,564
+     - 790,584
+     - 95.70%
+   * - metal-fix
+     - 756,202
+     - 790,216
+     - 95.70%
+   * - extended-life metal-fix
+     - 756,642
+     - 790,664
+     - 95.70%
