@@ -794,8 +794,11 @@ spacing brought its tests in as a 34th step (``rule-spacing-test``). On commits
 0a8207b and 34b8025 CI passed all 34 steps with 0 failures, in 1,623 s and
 1,642 s (about 27 minutes), while a DRC run shared the machine. On commit
 0357578, whose eco-checks and metal-fix-checks steps run the spacing check,
-it passed all 34 steps in 1,637 s beside the release run of release 1.3. Each
-of these runs stayed within the 30-minute aim.
+it passed all 34 steps in 1,637 s beside the release run of release 1.3. On
+commit 24273ca, whose tests take in the test generation and the reset
+capture of the fault coverage and the revision check's rewired count, it
+passed all 34 steps in 1,378 s, alone on the machine. Each of these runs
+stayed within the 30-minute aim.
 
 Counts of nets over 0.8 ns
 --------------------------
