@@ -615,6 +615,21 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
     sites = defaultdict(list)
     state_node = {}
     reset_states = {}
+
+    def flop_outputs(name, cell, connections, substitution, extra):
+        for pin in cell.outputs:
+            tree = substitute(cell.functions[pin], substitution)
+            names = sorted(variables(tree))
+            index = node(tree, names, None, name + '/' + pin)
+            pending_inputs.append((index, name, names, extra))
+            net = connections.get(pin)
+            if net:
+                net_node[net] = index
+            sites[(name, pin)].append((index, -1))
+            for other in names:
+                if not other.startswith('$'):
+                    sites[(name, other)].append((index, names.index(other)))
+
     for name, master, connections in instances:
         cell = cells[master]
         if cell.clock_gate:
@@ -644,19 +659,9 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
                 if not other.startswith('$'):
                     sites[(name, other)].append((settled, names.index(other)))
             reset_states[settled] = (iq, [names.index(other) for other in names if not other.startswith('$')])
-            for pin in cell.outputs:
-                settled_value = ('var', '$settled')
-                tree = substitute(cell.functions[pin], {state: settled_value, inverse: negate(settled_value)})
-                names = sorted(variables(tree))
-                index = node(tree, names, None, name + '/' + pin)
-                pending_inputs.append((index, name, names, {'$settled': settled}))
-                net = connections.get(pin)
-                if net:
-                    net_node[net] = index
-                sites[(name, pin)].append((index, -1))
-                for other in names:
-                    if not other.startswith('$'):
-                        sites[(name, other)].append((index, names.index(other)))
+            settled_value = ('var', '$settled')
+            flop_outputs(name, cell, connections, {state: settled_value, inverse: negate(settled_value)},
+                         {'$settled': settled})
             continue
         if cell.flop:
             flop = cell.flop
@@ -665,18 +670,7 @@ def build(netlist, liberty_paths, macro_paths, holds, clocks, scan_enable, scan_
             free.append(name + '/' + state)
             held = ('and', negate(flop['clear']), ('var', '$state'))
             held = ('or', held, flop['preset'])
-            for pin in cell.outputs:
-                tree = substitute(cell.functions[pin], {state: held, inverse: negate(held)})
-                names = sorted(variables(tree))
-                index = node(tree, names, None, name + '/' + pin)
-                pending_inputs.append((index, name, names, {'$state': iq}))
-                net = connections.get(pin)
-                if net:
-                    net_node[net] = index
-                sites[(name, pin)].append((index, -1))
-                for other in names:
-                    if not other.startswith('$'):
-                        sites[(name, other)].append((index, names.index(other)))
+            flop_outputs(name, cell, connections, {state: held, inverse: negate(held)}, {'$state': iq})
             gates = flop_gates[name]
             enables = [('var', f'$enable{k}') for k in range(len(gates))]
             clocked = flop['next']

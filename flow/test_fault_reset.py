@@ -2,7 +2,6 @@ import filecmp
 import itertools
 import os
 import re
-import subprocess
 import sys
 
 import pytest
@@ -12,6 +11,7 @@ sys.path.insert(0, HERE)
 import fault_coverage  # noqa: E402
 import test_fault_coverage as small  # noqa: E402
 from test_fault_coverage import v_and, v_mux, v_xor  # noqa: E402
+from test_fault_atpg import engines  # noqa: E402,F401
 
 # the small netlist with two more chains: a flip-flop reset through a buffer, and one whose reset follows
 # rst_n or its inverse by input a, so that with a at 1 the release, not the assertion, clears it; it
@@ -71,18 +71,6 @@ def detectable(fault):
         if any(g is not None and f is not None and g != f for g, f in zip(good, bad)):
             return True
     return False
-
-
-@pytest.fixture(scope='module')
-def engines(tmp_path_factory):
-    folder = tmp_path_factory.mktemp('engines')
-    simulator = str(folder / 'fault_sim')
-    generator = str(folder / 'fault_atpg')
-    subprocess.run(['g++', '-O2', '-std=c++17', '-pthread', '-o', simulator, os.path.join(HERE, 'fault_sim.cc')],
-                   check=True)
-    subprocess.run(['g++', '-O2', '-std=c++17', '-pthread', '-o', generator, os.path.join(HERE, 'fault_atpg.cc'),
-                    '-lcadical'], check=True)
-    return simulator, generator
 
 
 def build(tmp_path, resets=None):
