@@ -161,8 +161,19 @@ extended-life GDS, in 2,580 s on one thread, and 0 on the extended-life
 metal-fix GDS, in 2,686 s (a run on the working build's GDS, which equals
 the release's). The extra rules then ran on both extended-life GDS files, 2
 jobs each, side by side, from 01:03 and 01:46. Both were still in their
-largest deck at 02:38 and were stopped then, so the extra rules have no
-result on either remade extended-life layout in this release.
+largest deck at 02:38 and were stopped then.
+
+The extra rules then ran on each extended-life GDS alone, 3 jobs, with
+nothing else large on the machine. On the extended-life GDS (out folder
+ext14.extra_rules, routed DEF 64875994...) they passed in 5,493 s::
+
+    PASS  drc          3 of 3 items passed, 5493 s
+    deck: ran 862 KLayout rules
+    gds/wires: 0 shapes of the database are missing from the GDS
+    gds/cells: 0 cells differ between the GDS and the database
+
+flow/gds_compare.py found that GDS equal to the release clone's, dates left
+out (e02f4176...).
 
 Hand-off
 --------
@@ -199,5 +210,6 @@ Not run
 - Density rules, on any revision; fill and density are left to the chip.
 - The extra DRC rules and the strict antenna deck on the base and the
   metal-fix revision in this release, since their layouts are release 1.2's.
-- The extra DRC rules on the two remade extended-life layouts: four runs
-  were killed for want of memory or stopped before their last deck ended.
+- The extra DRC rules on the extended-life metal-fix layout: four runs
+  were killed for want of memory or stopped before their last deck ended,
+  and a fifth runs alone.
