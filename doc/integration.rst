@@ -211,8 +211,8 @@ revision (runs antenna-01, release-02 and release-03). A release run of a
 block of this size leaves out the kit's extra DRC rules. Run on each GDS on
 its own, they found no marker on any of the four revisions of release 1.2
 (run release-03). In release 1.3 the base and metal-fix layouts are release
-1.2's; for the two remade extended-life layouts, the record of run
-release-04 gives the state of these runs.
+1.2's, and on the two remade extended-life layouts the extra rules also found
+no marker (run release-04).
 
 The block carries no metal fill, and its density has not been checked. Fill
 and the density rules are left to the chip: the kit's fill script fills

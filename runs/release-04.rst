@@ -172,8 +172,18 @@ ext14.extra_rules, routed DEF 64875994...) they passed in 5,493 s::
     gds/wires: 0 shapes of the database are missing from the GDS
     gds/cells: 0 cells differ between the GDS and the database
 
-flow/gds_compare.py found that GDS equal to the release clone's, dates left
-out (e02f4176...).
+On the extended-life metal-fix GDS (out folder emf14.extra_rules, routed DEF
+e8d8b222...), run next, they passed in 5,756 s::
+
+    PASS  drc          3 of 3 items passed, 5756 s
+    deck: ran 862 KLayout rules
+    gds/wires: 0 shapes of the database are missing from the GDS
+    gds/cells: 0 cells differ between the GDS and the database
+
+flow/gds_compare.py found both GDS files equal to the release clone's, dates
+left out (e02f4176... and 484bde30...). So the extra rules pass on all four
+revisions of release 1.3, the memories' insides left to their own layouts,
+and the strict antenna deck finds no marker on any of them.
 
 Hand-off
 --------
@@ -210,6 +220,3 @@ Not run
 - Density rules, on any revision; fill and density are left to the chip.
 - The extra DRC rules and the strict antenna deck on the base and the
   metal-fix revision in this release, since their layouts are release 1.2's.
-- The extra DRC rules on the extended-life metal-fix layout: four runs
-  were killed for want of memory or stopped before their last deck ended,
-  and a fifth runs alone.
