@@ -39,7 +39,7 @@ All ports of the core domain are sampled and driven at the rising edge of
      - in
      - 1
      - ``clk``
-     - one-cycle pulse that starts an update
+     - starts an update (Update strobe)
    * - ``mover_valid``, ``mover_ready``
      - in, out
      - 1, 1
@@ -74,7 +74,8 @@ All ports of the core domain are sampled and driven at the rising edge of
      - in
      - 1
      -
-     - ring clock, 20 MHz, asynchronous to ``clk``
+     - ring clock, asynchronous to ``clk``; ``ring_clk`` runs at 20 MHz at
+       most, and at 7 MHz at least (Crossing)
    * - ``ring_rst_n``
      - in
      - 1
@@ -265,13 +266,15 @@ record that is still open at an update strobe. A record that is discarded stays
 invalid. Entries of a load that were written before the fault stay written;
 the beat that carries an early ``mover_last`` is not written. A packet that
 reaches its length without ``mover_last`` is counted once, and its further
-beats are dropped up to ``mover_last``.
+beats are dropped up to ``mover_last``. A load's count-th beat is written even
+without ``mover_last``.
 
 Update strobe
 ~~~~~~~~~~~~~
 
 ``update_strobe`` is sampled at the edge at the end of cycle c and acted on in
-cycle c + 1. The strobe is accepted when, in cycle c + 1, all of these hold:
+cycle c + 1. Each cycle in which ``update_strobe`` is 1 is one strobe. The
+strobe is accepted when, in cycle c + 1, all of these hold:
 
 - CONTROL.ENABLE is 1;
 - no walk is running: the previous walk's last set point was written in cycle
@@ -295,14 +298,15 @@ An open table load is not cut by a strobe.
 Walk
 ~~~~
 
-An accepted strobe starts a walk over the set that was just collected. The walk
-visits the blocks in the order b = 0 to 255. With 16 lanes a tile is a whole
-block. With 8 lanes it visits the block's rows j = 0 and 1, then rows 2 and 3, as
-two tiles. For each tile it issues one slot for every valid mover whose
-footprint holds a coil of the tile, in ascending mover index, or one empty slot
-when there is none. One slot is issued in every cycle. A walk of S slots
-writes its last set point in cycle c + S + 20, where c is the cycle in which
-the strobe was at the pin, and LATENCY then reads S + 20.
+An accepted strobe starts a walk over the set that was just collected. The
+first walk after a core reset writes frame 0, and each later accepted walk the
+other frame. The walk visits the blocks in the order b = 0 to 255. With 16
+lanes a tile is a whole block. With 8 lanes it visits the block's rows j = 0
+and 1, then rows 2 and 3, as two tiles. For each tile it issues one slot for
+every valid mover whose footprint holds a coil of the tile, in ascending mover
+index, or one empty slot when there is none. One slot is issued in every cycle.
+A walk of S slots writes its last set point in cycle c + S + 20, where c is the
+cycle in which the strobe was at the pin, and LATENCY then reads S + 20.
 
 For example, 32 movers that all cover the same 3 x 3 blocks give
 S = 32 x 9 + 247 = 535 and a latency of 555 cycles at 16 lanes. With 8 lanes
@@ -311,15 +315,19 @@ the same movers cover 15 tiles, S = 32 x 15 + 497 = 977 and the latency is
 
 The walk is never stalled. When its last set point is written, its frame waits
 to stream, and streams as soon as the set-point port has finished the frame
-before it.
+before it: its first beat is offered (``setpoint_valid`` at 1) in the fifth
+cycle after the later of the walk's last write and the last transfer of the
+frame before it, if any.
 
 Table loads
 ~~~~~~~~~~~
 
 A table load is decided at its header, in the cycle after the header is at the
-pin. It is taken when CONTROL.ENABLE is 0 and no walk is running; otherwise it is
-discarded. A taken load is open from its header to its ``mover_last`` and
-writes one entry per beat.
+pin. It is taken when CONTROL.ENABLE is 0 and no walk is running; otherwise it
+is discarded. A taken load writes one entry per beat. It is open, for the
+strobe rule and STATUS bit 1, from the second cycle after its header through
+the cycle after its ``mover_last``, or after its count-th beat if that beat has
+no ``mover_last``.
 
 Set-point port
 --------------
@@ -327,8 +335,8 @@ Set-point port
 The engine streams each finished frame once, in the order in which the walks
 finished. ``setpoint_ready`` may stay low for any time; it stalls only the
 stream, never the walk. A frame is busy from the cycle after its walk's last
-write until the cycle after its last beat is transferred. While a walk writes
-set points, the stream may pause; the data are unaffected.
+write through the cycle in which its last beat is transferred. While a walk
+writes set points, the stream may pause; the data are unaffected.
 
 Register ring
 -------------
@@ -367,15 +375,19 @@ A node takes a whole packet, then sends one on ``ring_out_valid`` and
   unchanged.
 
 A packet of any other length is dropped and not sent on. The node is busy from
-the end of a packet that it takes until it has sent the seventh byte on; a
-packet whose first byte arrives while it is busy is dropped whole. The ring's
-host has one packet on the ring at a time. An answered packet carries error set
-to the access's outcome. A successful read returns the register's value; a
-write, or any failed access, returns the data as sent. The answer starts a few
-ring cycles after the request's last byte (about 7 for an access). An access fails, and does nothing,
-when a reserved command bit is set, the address is not in the register map, a
-write goes to a read-only register, or the core is in reset or leaves reset with
-the request pending.
+the end of a packet that it takes to the cycle before the one in which its
+seventh byte is on ``ring_out_data``; a packet whose first byte arrives while
+it is busy is dropped whole. The ring's host has one packet on the ring at a
+time. An answered packet carries error set to the access's outcome. A
+successful read returns the register's value; a write, or any failed access,
+returns the data as sent. The first byte of the answer to an access is sampled
+7 ``ring_clk`` cycles after the request's last byte, and that of a forwarded
+packet 3 cycles after it. An access that the ring side refuses itself is
+answered 3 to 7 cycles after its last byte. When one core reset meets the
+request, the answer can take up to 12 cycles. An access fails, and does
+nothing, when a reserved command bit is set, the address is not in the register
+map, a write goes to a read-only register, or the core is in reset or leaves
+reset with the request pending.
 
 Registers
 ~~~~~~~~~
@@ -405,8 +417,9 @@ Registers are 32 bits wide in the core domain. Counters are 16 bits, stop at
      - STATUS
      - read
      - 0
-     - bit 0 walk running, bit 1 table load open, bits 3:2 frame 0 and
-       frame 1 busy
+     - bit 0 walk running, from cycle c + 2 through the cycle of the walk's
+       last write, c being the cycle of its strobe; bit 1 table load open
+       (Table loads); bits 3:2 frame 0 and frame 1 busy (Set-point port)
    * - 0x08
      - STATUS, metal-fix and extended-life metal-fix revisions
      - read
@@ -431,7 +444,8 @@ Registers are 32 bits wide in the core domain. Counters are 16 bits, stop at
      - LATENCY
      - read
      - 0
-     - cycles from strobe to last set point of the last walk
+     - cycles from strobe to last set point of the last walk, from the
+       cycle after that walk's last write
 
 Unused bits read as 0.
 
@@ -447,34 +461,51 @@ wraps to 0, so REFUSED_SEEN does not drop while refusals go on. Both revisions
 have the same bit from the same RTL change. The base and extended-life
 revisions read bit 4 as 0.
 
-A read returns the register's value in the cycle in which the core performs
-the access. A strobe that is sampled at the end of cycle c and refused is
-therefore seen by a read performed in cycle c + 2 or later, and not by one
-performed earlier. After a core reset, the first strobe that is counted is
-one sampled at the fourth rising edge of ``clk`` at which ``rst_n`` is seen
-high. That edge raises ``mover_ready``, which is first seen at 1 at the
-fifth. A strobe sampled at an earlier edge, from edge 1 of the reset on, is
-lost with the reset and not counted. STATUS and REFUSED are read by separate accesses, so a refusal
-between them can give REFUSED_SEEN at 0 and then REFUSED above 0. REFUSED_SEEN
-at 1 followed by REFUSED at 0 means that a clearing write or a core reset came
-between the two reads. Firmware that must run on every revision reads REFUSED,
-which all revisions have, since INFO does not tell the revisions apart.
+A read returns the register's value in the cycle in which the core performs the
+access. UPDATES, REFUSED and DISCARDED count an event at the edge that ends
+cycle c + 1, where c is the cycle of the strobe or beat that causes it (a cut
+record at its strobe, a refused load at its header, a bad header or an early or
+missing ``mover_last`` at that beat), so a read performed in cycle c + 2 or
+later sees it, and one performed earlier does not. After a core reset, the
+first strobe that is counted is one sampled at the fourth rising edge of
+``clk`` at which ``rst_n`` is seen high. That edge raises ``mover_ready``,
+which is first seen at 1 at the fifth. A strobe sampled at an earlier edge,
+from edge 1 of the reset on, is lost with the reset and not counted. STATUS and
+REFUSED are read by separate accesses, so a refusal between them can give
+REFUSED_SEEN at 0 and then REFUSED above 0. REFUSED_SEEN at 1 followed by
+REFUSED at 0 means that a clearing write or a core reset came between the two
+reads. Firmware that must run on every revision reads REFUSED, which all
+revisions have, since INFO does not tell the revisions apart.
 
 Crossing
 ~~~~~~~~
 
 An access crosses from the ring domain to the core by a four-phase request and
 acknowledge. The request's address, data and direction are held while the
-request is up. The core performs a request that it has caught exactly once,
-with its own address and data, even if the ring side is reset meanwhile. It
-answers a request that is pending when it leaves reset with an error and does
-not perform it, because its registers have already returned to their defaults.
-When the ring side sees the core in reset, before or while it waits for the
-acknowledge, it answers with an error itself. The core answers a request that
-was pending when it left reset after 31 cycles, so that the ring side has taken
-any earlier answer first. An access that was performed just before a core
-reset may be answered either way; the registers then hold their reset values.
-A counter that is cleared in the cycle of an event reads 1.
+request is up. The ring side raises a request at the second rising edge of
+``ring_clk`` after the one that samples its last byte, unless it sees the core
+in reset or the acknowledge of an earlier request still up. The core performs
+a request that it has caught exactly once, with its own address and data, even
+if the ring side is reset meanwhile.
+
+Edges of a core reset are counted as in section Resets, and H4 is the fourth
+rising edge of ``clk`` at which ``rst_n`` is seen high. The ring side sees the
+core in reset from the second rising edge of ``ring_clk`` after edge 3 to the
+second after H4, so it may not see a reset that lasts less than one
+``ring_clk`` cycle. A request is pending when the core leaves reset if it is up
+at H4. The core answers a pending request with an error and does not perform
+it, because its registers have already returned to their defaults. When the
+ring side sees the core in reset, before or while it waits for the acknowledge,
+it answers with an error itself. The core answers a request that was pending
+when it left reset after 31 cycles, so that the ring side has taken any earlier
+answer first. This holds while ``ring_clk`` runs at its lowest frequency
+(section Ports) or faster: the ring side takes an answer at most two
+``ring_clk`` cycles after it first samples the acknowledge high, and after a
+core reset of the shortest length the core can change the answer 36 cycles of
+``clk`` (288 ns) after edge 3, at which the acknowledge falls, at the earliest.
+An access that was performed just before a core reset may be answered either
+way; the registers then hold their reset values. A counter that is cleared in
+the cycle of an event reads 1.
 
 Resets
 ------
@@ -503,7 +534,8 @@ every SRAM enable is held low after edge 2, and the rest of the core is in
 reset after edge 3. ``mover_ready`` and ``setpoint_valid`` are 0 at edge 4 and
 at every later edge up to and including the third edge at which ``rst_n`` is
 seen high. Before edge 4 they are undefined, and a beat transferred at edges 1
-to 3 is lost with the reset. After the core reset the mover port discards
+to 3 is lost with the reset. Outside reset ``mover_ready`` is 1, so the port
+takes a beat in every cycle. After the core reset the mover port discards
 every beat up to and including the first ``mover_last``, since it cannot know
 whether a packet was open; it does not count them. A marker packet is the
 usual way to end that discard.
@@ -514,11 +546,12 @@ that the first beat after the reset is beat 0 of a frame.
 
 The ring reset acts at once and is released through a synchronizer. After it,
 the node ignores ``ring_in_valid`` until it has been low for one cycle, so the
-first packet that is taken starts 3 or more ``ring_clk`` cycles after
-``ring_rst_n`` rises. A packet cut by the reset is dropped here, and a node
-downstream drops the
-truncated packet for its wrong length. The ring side leaves reset waiting for
-the core's acknowledge to fall.
+first packet that can be taken has its first byte sampled at the fourth rising
+edge of ``ring_clk`` at which ``ring_rst_n`` is seen high, or later, after
+``ring_in_valid`` was sampled low at the third such edge or later. A packet cut
+by the reset is dropped here, and a node downstream drops the truncated packet
+for its wrong length. The ring side leaves reset waiting for the core's
+acknowledge to fall.
 
 In ``test_mode`` the reset synchronizers are bypassed, and each domain's
 flip-flops are reset straight from its pin. While ``scan_en`` is 1 no SRAM is

@@ -422,8 +422,8 @@ Port budgets
 Every input of the core domain goes straight into a register at the pin, and
 every output leaves from one. The one exception is ``setpoint_ready``, which
 must steer the load enable of the set-point output register in the cycle of
-the transfer. ``mover_ready`` comes from a register, so the port keeps room for
-the beat that may arrive in the cycle after it lowers ready.
+the transfer. ``mover_ready`` comes from a register, and only the core reset
+lowers it (Interface, section Resets).
 
 .. list-table::
    :header-rows: 1

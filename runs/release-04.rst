@@ -45,9 +45,9 @@ rules at times (below).
      - d5c2fd76..., release 1.2's
    * - extended-life metal-fix
      - signoff/commutation_engine_extended_metal_fix.toml
-     - ESIGNOFF PASS, 31 passed (frozen 12 of 12); rebuilt, levels and faults
+     - SIGNOFF PASS, 31 passed (frozen 12 of 12); rebuilt, levels and faults
        not applicable
-     - Ed5c2fd76..., release 1.2's
+     - e8d8b222..., new
 
 The checks of the base are those of release-03: lock, design, size, bench,
 coverage, structure, placement, antenna, crossings, equiv, parasitics,
