@@ -774,7 +774,9 @@ the unused spares detected), `faults-02 <faults-02.rst>`__ (test generation
 on the faults left, 95.55%), `faults-03 <faults-03.rst>`__ (a reset capture
 for the flip-flop resets and their trees, 95.70%) and `touched-01
 <touched-01.rst>`__ (the revision check with rewired instances counted as
-touched, on release 1.3's layouts).
+touched, on release 1.3's layouts). `release-05 <release-05.rst>`__ made
+release 1.3 again on a replaced machine: SIGNOFF PASS on all four revisions,
+and every routed DEF and GDS equal to release-04's.
 
 The placed layout of route-02, drawn by ``make layout-images`` (flow/images.tcl
 in OpenROAD's viewer), and its congestion map at placement (flow/congestion_map.py,
