@@ -26,7 +26,7 @@ Clocks
      - the chip's core clock, shared by the coil-drive link and the motion
        processor's side of the mover port
    * - ``ring_clk``
-     - 20 MHz (50 ns) at most, 7 MHz at least
+     - 20 MHz (50 ns) at most, 9 MHz at least
      - 25 MHz (40 ns)
      - the register ring's clock
 
@@ -37,11 +37,13 @@ crosses the link's spine, and 3.2 ns on the strobe and the set-point port
 pins.
 
 ``ring_clk`` is treated as asynchronous to ``clk`` and may come from any source
-that keeps it between 7 and 20 MHz; the lower limit lets the ring side take an
-answer before the core can replace it after a core reset (Interface, section
-Crossing). If the chip derives it by division, the divided clock itself is
-brought to the pin, and the ring's other nodes are clocked by the same clock.
-The ring ports assume 20 ns of the ring cycle outside the block.
+that keeps it between 9 and 20 MHz; the lower limit lets the ring side take an
+answer before the core can replace it after a core reset, and keeps the core
+from performing an access that the ring side refuses while it sees the core in
+reset (Interface, section Crossing). If the chip derives it by division, the
+divided clock itself is brought to the pin, and the ring's other nodes are
+clocked by the same clock. The ring ports assume 20 ns of the ring cycle
+outside the block.
 
 In shift mode both clock pins carry the test clock.
 

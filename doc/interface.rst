@@ -75,7 +75,7 @@ All ports of the core domain are sampled and driven at the rising edge of
      - 1
      -
      - ring clock, asynchronous to ``clk``; ``ring_clk`` runs at 20 MHz at
-       most, and at 7 MHz at least (Crossing)
+       most, and at 9 MHz at least (Crossing)
    * - ``ring_rst_n``
      - in
      - 1
@@ -382,12 +382,13 @@ time. An answered packet carries error set to the access's outcome. A
 successful read returns the register's value; a write, or any failed access,
 returns the data as sent. The first byte of the answer to an access is sampled
 7 ``ring_clk`` cycles after the request's last byte, and that of a forwarded
-packet 3 cycles after it. An access that the ring side refuses itself is
-answered 3 to 7 cycles after its last byte. When one core reset meets the
-request, the answer can take up to 12 cycles. An access fails, and does
-nothing, when a reserved command bit is set, the address is not in the register
-map, a write goes to a read-only register, or the core is in reset or leaves
-reset with the request pending.
+packet 3 cycles after it. An access with a reserved command bit set is
+answered by the ring side 3 cycles after its last byte, and one that it refuses
+because it sees the core in reset 3 to 7 cycles after it. When one core reset
+meets the request, the answer can take up to 12 cycles. An access fails, and
+does nothing, when a reserved command bit is set, the address is not in the
+register map, a write goes to a read-only register, or the core is in reset or
+leaves reset with the request pending.
 
 Registers
 ~~~~~~~~~
@@ -498,11 +499,16 @@ it, because its registers have already returned to their defaults. When the
 ring side sees the core in reset, before or while it waits for the acknowledge,
 it answers with an error itself. The core answers a request that was pending
 when it left reset after 31 cycles, so that the ring side has taken any earlier
-answer first. This holds while ``ring_clk`` runs at its lowest frequency
-(section Ports) or faster: the ring side takes an answer at most two
-``ring_clk`` cycles after it first samples the acknowledge high, and after a
-core reset of the shortest length the core can change the answer 36 cycles of
-``clk`` (288 ns) after edge 3, at which the acknowledge falls, at the earliest.
+answer first. Two bounds set the lowest frequency of ``ring_clk``, 9 MHz
+(section Ports). The ring side takes an answer at most two ``ring_clk`` cycles
+after it first samples the acknowledge high, and after a core reset of the
+shortest length the core can change the answer 36 cycles of ``clk`` (288 ns)
+after edge 3, at which the acknowledge falls, at the earliest, which needs
+``ring_clk`` above 6.94 MHz. The ring side's view of the reset lasts up to two
+``ring_clk`` cycles after H4, and the core performs a request that its
+synchronizer samples 29 cycles of ``clk`` (232 ns) after H4 or later, which
+needs ``ring_clk`` above 8.62 MHz, so that a request that the ring side refuses
+on that view never reaches the core.
 An access that was performed just before a core reset may be answered either
 way; the registers then hold their reset values. A counter that is cleared in
 the cycle of an event reads 1.
